@@ -1,0 +1,656 @@
+Russellite-EID specification
+============================
+
+The block is the forward electron identifier for one 16-column phi sector of a
+Level-1 forward calorimeter trigger. Each bunch crossing it takes 18 phi
+columns of 12 towers, looks up a log-likelihood ratio for every tower, sums
+3x3 windows of ET and likelihood, keeps the windows that are ET local maxima
+and pass the thresholds, and sends the best eight to the global sorter. It is
+built in ASAP7 and closed at 941 ps (1.0625 GHz) at SS, 0.63 V, 100 C.
+
+The block has two levels. ``eid_tile`` is a hardened partition placed eight
+times in one row. ``eid_top`` holds the twelve ring slices with their SRAMs,
+the crossing sequencer, the tile feeds, the merge, the APB slave and the
+configuration and table access. Ports and registers are listed in the
+interface document (Russellite-EID interface). This document gives the
+arithmetic, the schedule and the implementation plan, and wins over the
+architecture plan where the two differ.
+
+Arithmetic
+----------
+
+All arithmetic is integer and exact. Energies carry 0.5 GeV per LSB.
+
+* Tower ET is ``long + short``, 11 bits (0 to 2046).
+* The energy bin of a tower is ``E`` for ``E < 8``. Otherwise it is
+  ``4 * (p - 1) + m``, where ``p`` is the bit position of the leading one of
+  ``E`` and ``m`` the two bits below it, saturating at 31. Bin 8 starts at
+  ``E = 8`` and bin 31 covers ``E >= 448``.
+* The ratio bin counts the seven programmable 4-bit constants ``c1`` to
+  ``c7`` for which ``8 * short >= ck * long``. It is defined for any order of
+  the constants and for ``long = 0`` (bin 7).
+* The table address is ``{energy bin, ratio bin}``, 8 bits. Bits 15:0 of a
+  table word are the signed log-likelihood ratio. Bits 31:16 are reserved,
+  written as zero by software and never used by a lookup.
+* A window ET sum of nine towers fits 15 bits (9 x 2046 = 18414). A window
+  likelihood sum of nine signed 16-bit values fits signed 20 bits.
+* Towers past eta 0 and 11, and columns past the two duplicated columns, are
+  zero. A window is centred on every tower of the 18 columns.
+
+Local maximum and candidates
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Windows are compared in the local-maximum order: higher ET sum first, then
+higher centre-tower ET, then lower eta, then lower phi. A window is a local
+maximum when it comes first in this order against each of its up to eight
+neighbours (centres within one in phi and in eta). The centre-tower term keeps
+an isolated tower's candidate centred on that tower, and keeps a second
+deposit three towers away from being suppressed by the first.
+
+A candidate is a local maximum centred on one of the 16 own columns with ET
+sum at least the ET threshold (unsigned) and likelihood sum at least the
+threshold of its centre ring (signed). Windows centred on the duplicated
+columns take part as neighbours and are never candidates.
+
+The window centred on a duplicated column is truncated, because the column
+past it is zero here while the neighbouring sector sees it. A deposit across
+the sector boundary can therefore be a local maximum in both sectors. For
+example, one eta row with 10 in own column 14 and 50 in own column 15 of
+sector A, which sector B sees as 50 in its own column 0 and 10 in own column
+1, gives a candidate of ET 110 in both sectors. Both candidates carry the
+sector-edge flag, and the global sorter keeps one of two edge-flagged
+candidates whose centres are adjacent across a sector boundary. A single
+sector does not suppress them.
+
+Order of candidates
+~~~~~~~~~~~~~~~~~~~
+
+The sort order is higher ET sum first, then lower eta, then lower phi. It is a
+total order, because no two candidates share a centre. A tile keeps its best
+four candidates in this order and drops the rest. The block sends the best
+eight of the 32 tile candidates. The reference model reproduces both steps, so
+a fifth candidate of one tile is lost even when it would rank among the
+block's eight.
+
+The sector-edge flag marks a candidate centred on own column 0 or 15.
+
+Columns, tiles and slots
+------------------------
+
+We number the input columns of a crossing 0 to 17 in arrival order. Column 0
+is the duplicated column of the western neighbour, columns 1 to 16 are own
+columns 0 to 15, and column 17 is the duplicated column of the eastern
+neighbour. Column ``c`` reaches the ports in cycle ``c`` of the crossing,
+where cycle 0 carries ``col_start``.
+
+Tile ``t`` (0 to 7) owns own columns ``2t`` and ``2t + 1`` and stores six
+slots. Slot ``k`` (0 to 5) holds input column ``2t - 1 + k``. Slots 2 and 3
+are the own columns, slots 1 and 4 the neighbours whose windows are needed as
+local-maximum neighbours, and slots 0 and 5 the outer operands of those
+windows. Tile 0's slot 0 and tile 7's slot 5 lie past the duplicated columns:
+the tile feed writes an all-zero word there in the cycle that input columns -1
+and 18 would take.
+
+A tile computes the 48 windows centred on slots 1 to 4, judges the 24 windows
+of slots 2 and 3, and keeps its best four. A candidate's phi is ``2t + k - 2``
+for slot ``k``. The tile knows only the slot (own column 0 or 1), and the top
+adds ``2t``.
+
+Pipeline and schedule
+---------------------
+
+Cycle numbers below count from cycle 0 of a crossing. ``N = 48 / ENGINES`` is
+the number of issue cycles of a tile (24, 16 or 12).
+
+.. list-table:: Column path
+   :header-rows: 1
+
+   * - stage
+     - register loaded at the end of cycle
+   * - ingress register (ring slice)
+     - ``c``
+   * - tower ET, bins and table address, sampled by the SRAM
+     - ``c + 1``
+   * - SRAM read register (ring slice)
+     - ``c + 2``
+   * - column bus to the tile feed register
+     - ``c + 3``
+   * - tile slot, with its ``col_load`` strobe
+     - ``c + 4``
+
+Tile ``t`` writes slot ``k`` at the end of cycle ``2t + 3 + k``, and its start
+strobe ``col_done`` comes with the slot 5 write, at the end of cycle
+``S = 2t + 8``. Every tile therefore starts two cycles after its western
+neighbour, tile 7 included, whose slot 5 is the zero word in the place of
+column 18.
+
+.. list-table:: Tile schedule from the start strobe at the end of cycle S
+   :header-rows: 1
+
+   * - stage
+     - cycles
+     - last result loaded at the end of
+   * - window issue, column by column from slot 1 to slot 4
+     - ``N``
+     - ``S + N`` (operand register)
+   * - carry-save trees for ET and likelihood
+     - 1
+     - ``S + N + 1``
+   * - final adders
+     - 1
+     - ``S + N + 2``
+   * - local maximum against the neighbours
+     - 1
+     - ``S + N + 3``
+   * - thresholds
+     - 1
+     - ``S + N + 4``
+   * - best-four insertion
+     - 1
+     - ``S + N + 5``
+   * - tile output register
+     - 1
+     - ``S + N + 6``
+
+The tile output register therefore changes at the end of cycle ``S + N + 6``
+and holds until the tile's next run. The split of stages inside the tile is
+the tile's own business as long as the total of ``N + 6`` and the slot rule
+below hold.
+
+.. list-table:: Top schedule after the tiles
+   :header-rows: 1
+
+   * - stage
+     - loaded at the end of cycle (tile 7 started at ``S = 22``)
+   * - tile 7 output register
+     - ``N + 28``
+   * - pair merge (tiles 6 and 7), two stages
+     - ``N + 30``
+   * - quad merge (tiles 4 to 7), two stages
+     - ``N + 32``
+   * - final merge, two stages
+     - ``N + 34``
+   * - output register at the ``cand_*`` ports
+     - ``N + 35``
+
+A crossing's eight candidates are at the ports in exactly one cycle, cycle
+``L = N + 36`` of the crossing: 60, 52 and 48 at two, three and four engines,
+against the specification's bounds of 64, 56 and 52. The margin of four cycles
+is kept for one more distribution or feeder stage if placed timing calls for
+it. In every other cycle ``cand_valid`` is zero.
+
+Slot reuse
+~~~~~~~~~~
+
+Crossings start at least 26 cycles apart, so the next crossing writes slot
+``k`` at the end of cycle ``S + 21 + k``. Windows centred on slot ``s`` read
+slots ``s - 1`` to ``s + 1``, and the window issue reads the slot registers in
+its issue cycle. Column ``s`` issues in cycles ``S + (s - 1) N / 4 + 1`` to
+``S + s N / 4``.
+
+.. list-table:: Last read of each slot and its rewrite
+   :header-rows: 1
+
+   * - slot
+     - last read, 2 engines
+     - last read, 3 engines
+     - last read, 4 engines
+     - next write (end of cycle)
+   * - 0
+     - S + 6
+     - S + 4
+     - S + 3
+     - S + 21
+   * - 1
+     - S + 12
+     - S + 8
+     - S + 6
+     - S + 22
+   * - 2
+     - S + 18
+     - S + 12
+     - S + 9
+     - S + 23
+   * - 3
+     - S + 24
+     - S + 16
+     - S + 12
+     - S + 24
+   * - 4
+     - S + 24
+     - S + 16
+     - S + 12
+     - S + 25
+   * - 5
+     - S + 24
+     - S + 16
+     - S + 12
+     - S + 26
+
+At two engines the margin of slot 3 is zero: its last read and the write that
+replaces it fall in the same cycle, and the read still sees the old word. The
+testbench asserts that no slot is rewritten while a window of the previous
+crossing still needs it.
+
+At two engines the engines already issue the next crossing's windows while
+the local-maximum and threshold stages still judge the previous one. Every
+window therefore carries its crossing's threshold-bank bit from issue to the
+threshold stage, and the window sums of two crossings must not share storage.
+
+Throughput
+~~~~~~~~~~
+
+Crossings start at least 26 cycles apart, 26.5 on average at 40.08 MHz. The
+SRAM of each ring is read once a cycle for the 18 columns of a crossing. The
+other eight or nine cycles are spare, and table writes and readbacks use
+them.
+
+Crossing sequencer
+------------------
+
+The sequencer works on the ingress registers, one cycle behind the ports. A
+start is a column with ``col_valid`` and ``col_start`` high. A start is taken
+when all of these hold:
+
+* the compute domain is out of reset,
+* a configuration set is loaded (see Configuration below),
+* at least 26 cycles have passed since the previous start that was taken.
+
+A taken start sends the slot strobes of each tile as its columns arrive,
+before the crossing is known to be complete, because tile 0 must start in
+cycle 8. The crossing is complete when columns 1 to 17 arrive in the 17
+cycles after the start, each with ``col_valid`` high and ``col_start`` low.
+Only a complete crossing produces an output. Its crossing number is
+``col_bx`` of column 0.
+
+A taken crossing that breaks off (a cycle with ``col_valid`` low, or a
+``col_start``, before column 17) sends no more strobes. Tiles that had already
+started finish their run on whatever their slots hold, and their results are
+never taken by the merge. The 26-cycle spacing counts from the broken start,
+so the next crossing cannot rewrite a slot that a started tile still reads.
+A ``col_start`` inside a crossing both breaks that crossing and, coming less
+than 26 cycles after it, is itself refused.
+
+Every refused start and every broken crossing adds one to the drop count
+(``DROP_COUNT``). Valid columns outside a crossing (a 19th column, or the rest
+of a refused crossing) are ignored and not counted. Each tile result is taken
+exactly once: the sequencer sends a capture strobe to the merge only for
+complete crossings.
+
+A crossing keeps one configuration set from its first column to its output.
+The start carries the number of the active threshold bank, and the sequencer
+sends it to every tile with the start strobe (``col_apply``) and uses it to
+select the ratio constants of the crossing's columns.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - level
+     - module
+     - function
+   * - ring slice (x12)
+     - top
+     - ``eid_ring_slice``
+     - ingress registers of its tower, tower ET, energy and ratio bins, SRAM port arbitration, read register
+   * - SRAM wrapper (x12)
+     - top
+     - ``eid_sram_256x32``
+     - one ``fakeram7_256x32``
+   * - crossing sequencer
+     - top, centre
+     - ``eid_sequencer``
+     - start rule, column counter, crossing numbers, slot and start strobes, capture strobes, drop count
+   * - tile feed (x8)
+     - top
+     - ``eid_tile_feed``
+     - one register of the column word and of the tile configuration write above each tile, zero words for the outer slots, reset retiming
+   * - merge
+     - top, south band
+     - ``eid_merge_pair``, ``eid_merge_eight``
+     - 32 sorted-by-four candidates to the sorted eight, as a chain along the south band
+   * - APB slave
+     - top, west end
+     - ``eid_apb_slave``
+     - APB3 in ``pclk``, configuration registers and committed copy, the ``pclk`` side of both handshakes
+   * - configuration and table access
+     - top, centre
+     - ``eid_config``
+     - the ``clk`` side of both handshakes, ratio constant banks, tile threshold writes, table writes and readbacks in spare cycles
+   * - column store
+     - tile
+     - ``eid_column_store``
+     - six slots of 12 towers x 27 bits in flops, written by slot strobe
+   * - window engine (x ``ENGINES``)
+     - tile
+     - ``eid_window_engine``
+     - operand select, then carry-save trees for ET and likelihood
+   * - arbiter
+     - tile
+     - ``eid_arbiter``
+     - local maximum against the eight neighbours, thresholds
+   * - best four
+     - tile
+     - ``eid_best_four``
+     - sorted insertion of candidates, registered output
+   * - tile configuration
+     - tile
+     - ``eid_tile_config``
+     - ET and ring thresholds in two banks
+   * - wrappers
+     - both
+     - ``eid_clock_gate``, ``eid_sync``, ``eid_reset_sync``
+     - ``ICGx1`` clock gate, two-flop synchronizer, reset synchronizer
+
+Interfaces between top units
+----------------------------
+
+The APB slave and the compute side of configuration and table access meet at
+the two handshakes. Signals marked ``clk`` or ``pclk`` are registers of that
+domain; the receiving module synchronizes the request and acknowledge levels
+and the Gray-coded drop count, and captures the rest while they are held.
+
+The committed set ``cfg_set`` is 283 bits: the ET threshold in bits 14:0, the
+ratio constants (as in ``RATIO_CONST``) in bits 42:15, and the likelihood
+threshold of ring ``r`` in bits ``20r+62:20r+43``.
+
+.. list-table:: ``eid_apb_slave`` (``pclk`` domain, west end)
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - description
+   * - ``pclk``, ``presetn``
+     - in
+     - 1
+     - APB clock and raw reset; the reset synchronizer is inside
+   * - ``apb_*``
+     - in, out
+     -
+     - the top's APB ports
+   * - ``scan_en``
+     - in
+     - 1
+     - clock-gate test enable
+   * - ``prst_sync_n``
+     - out
+     - 1
+     - ``pclk`` domain's synchronized reset
+   * - ``compute_rst_n``
+     - in
+     - 1
+     - ``clk`` domain's synchronized reset, synchronized inside
+   * - ``cfg_needed``
+     - in
+     - 1
+     - ``clk``: the compute domain has no set loaded
+   * - ``cfg_req``, ``cfg_set``
+     - out
+     - 1, 283
+     - ``pclk``: configuration request and the committed copy, held while the request is high
+   * - ``cfg_ack``
+     - in
+     - 1
+     - ``clk``: configuration acknowledge
+   * - ``tbl_req``, ``tbl_tag``, ``tbl_write``, ``tbl_ring``, ``tbl_addr``, ``tbl_wdata``
+     - out
+     - 1, 2, 1, 4, 8, 32
+     - ``pclk``: table request, held while the request is high
+   * - ``tbl_ack``, ``tbl_ack_tag``, ``tbl_rdata``
+     - in
+     - 1, 2, 32
+     - ``clk``: table acknowledge, tag and read word, held while the acknowledge is high
+   * - ``drop_count_gray``
+     - in
+     - 8
+     - ``clk``: drop count in Gray code
+
+.. list-table:: ``eid_config`` (``clk`` domain, centre)
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - description
+   * - ``clk``, ``rst_n``, ``scan_en``
+     - in
+     - 1
+     - compute clock, synchronized compute reset, clock-gate test enable
+   * - ``prst_sync_n``
+     - in
+     - 1
+     - ``pclk`` domain's reset, synchronized inside
+   * - ``cfg_req``, ``cfg_set``
+     - in
+     - 1, 283
+     - from the APB slave
+   * - ``cfg_ack``, ``cfg_needed``
+     - out
+     - 1
+     - to the APB slave
+   * - ``tbl_req``, ``tbl_tag``, ``tbl_write``, ``tbl_ring``, ``tbl_addr``, ``tbl_wdata``
+     - in
+     -
+     - from the APB slave
+   * - ``tbl_ack``, ``tbl_ack_tag``, ``tbl_rdata``
+     - out
+     -
+     - to the APB slave
+   * - ``cfg_loaded``, ``active_bank``
+     - out
+     - 1
+     - to the sequencer: starts may be taken, and the bank a start takes now
+   * - ``start_taken``, ``start_bank``
+     - in
+     - 1
+     - from the sequencer: a start was taken this cycle, with its bank
+   * - ``ratio_bank_sel``
+     - in
+     - 1
+     - bank of the column in the bin stage this cycle
+   * - ``ratio_const``
+     - out
+     - 28
+     - ratio constants of bank ``ratio_bank_sel``, to every ring slice
+   * - ``lookup``
+     - in
+     - 1
+     - the ingress registers hold a valid column, so the SRAMs are taken this cycle
+   * - ``sram_tbl_valid``, ``sram_tbl_ring``, ``sram_tbl_write``, ``sram_tbl_addr``, ``sram_tbl_wdata``
+     - out
+     - 1, 4, 1, 8, 32
+     - a table access on ring ``sram_tbl_ring``'s SRAM this cycle, never while ``lookup`` is high
+   * - ``sram_rdata``
+     - in
+     - 384
+     - every ring's SRAM output, ring ``r`` in bits ``32r+31:32r``; a read is seen the cycle after its access
+   * - ``tcfg_valid``, ``tcfg_bank``, ``tcfg_addr``, ``tcfg_data``
+     - out
+     - 1, 1, 4, 20
+     - registered tile threshold write, broadcast to every tile feed
+
+The sequencer takes a start only while ``cfg_loaded`` is high. ``active_bank``
+changes only at a clock edge, and a start in the same cycle takes the value
+before the edge. ``ratio_bank_sel`` is ``active_bank`` when the ingress
+register holds a start, and the bank of the crossing under way otherwise.
+
+Memories
+--------
+
+Twelve ``fakeram7_256x32`` macros (256 words of 32 bits, single port,
+8.36 x 42 um, pins on the west edge on M4), one per eta ring, behind
+``eid_sram_256x32``. Their Liberty is typical only, so their timing takes a
+10% derate and every figure that rests on it is an estimate.
+
+A ring's SRAM is read in the bin stage of every valid column (the ingress
+register's ``col_valid``), valid crossing or not. A table access takes the
+first cycle in which the ingress register holds no valid column. Chip enable
+is low in every other cycle, and the read register loads only after a read.
+
+Configuration
+-------------
+
+The configuration is the ET threshold (15 bits), twelve ring likelihood
+thresholds (signed 20 bits) and the seven ratio constants (4 bits each).
+
+* Software writes the registers in ``pclk`` and commits them as a set. The
+  commit copies the written registers into a committed copy in ``pclk``, and
+  only this copy is ever sent to the compute domain. A commit is refused with
+  ``apb_pslverr`` while a configuration handshake is outstanding.
+* The committed copy crosses through a four-phase request and acknowledge.
+  The compute side captures the whole set into a staging register on the
+  third ``clk`` edge after the request rises. The ``pclk`` side holds the
+  copy while the request is high, and ``pclk`` must be slower than a third of
+  ``clk`` so that the capture ends before any ``pclk`` edge can change it.
+* The compute side keeps two banks in every tile (ET and ring thresholds) and
+  two banks of ratio constants at the centre. It writes the staged set into
+  the bank that is not active, then makes that bank active and acknowledges.
+  The write waits until no crossing in flight uses that bank, that is until
+  64 cycles after the last start that used it.
+* A crossing uses the bank that is active at its start. Crossings that start
+  while a commit is in flight use the old set. Once one crossing uses the new
+  set, all later ones do, and every crossing whose start comes after software
+  reads ``CFG_STATUS.busy`` low uses it.
+* The compute domain asks for a set whenever it has none loaded, after
+  ``rst_n`` and at power-up. The ``pclk`` side answers by sending its committed
+  copy, as if software had committed it. Until that set is loaded, every start
+  is refused and counted, so no crossing is processed with cleared thresholds
+  or ratio constants.
+
+Table access
+------------
+
+APB reads and writes in the table window go to the SRAM of one ring through a
+second four-phase handshake with a 2-bit tag. The ``pclk`` side raises its
+request with a new tag, the compute side captures ring, address, direction,
+data and tag, performs the access in the first spare cycle, and acknowledges
+with the tag and the read word. An acknowledge whose tag is not the one the
+``pclk`` side waits for is ignored. APB holds ``apb_pready`` low until the
+acknowledge, and ends the transfer with ``apb_pslverr`` after 64 ``pclk``
+cycles without one, or at once while the compute domain is in reset. After an
+error the ``pclk`` side drops its request. A request that the compute side has
+not yet performed is then dropped too, but one that it already performed
+stays done, so a write that ended in error may or may not have been made.
+
+Clocks, resets and modes
+------------------------
+
+* ``clk`` runs the whole compute path, tiles included. ``pclk`` runs only the
+  APB slave and its side of the handshakes.
+* Each domain has a reset synchronizer, two flops with the raw reset as data.
+  All other flops use synchronous reset, because ASAP7 scan flops have no
+  asynchronous reset. Datapath flops that are always written before they are
+  read (slots, operands, sums, SRAM read registers) have no reset.
+* Each tile feed retimes the compute reset for its tile through one more flop,
+  so the tiles leave reset one cycle after the top.
+* Every clock-gate enable includes its domain's reset, so a synchronous reset
+  reaches every flop behind a gate.
+* Each domain's synchronized reset is synchronized again into the other
+  domain and clears that side of both handshakes.
+* ``rst_n`` alone: the compute domain drops its columns and outputs,
+  ``cand_valid`` is low, the compute-side configuration (both banks) and
+  table request are cleared, and a table access over APB ends with
+  ``apb_pslverr``. After the release the compute domain asks for the committed
+  copy again and refuses every start until it is loaded.
+* ``presetn`` alone: the APB registers and the committed copy return to their
+  reset values and any table access in progress is abandoned. The compute
+  side keeps its active set and goes on processing crossings.
+* Minimum lengths: ``rst_n`` and ``presetn`` are held low for at least four
+  ``pclk`` periods (40 ns), which covers both synchronizers, the cross-domain
+  reset synchronizers and the clearing of both handshakes. While ``presetn``
+  is low, ``pclk`` must run.
+* Modes: ``func``, and ``shift`` (scan shift, ``scan_en`` high, both clocks at
+  100 MHz).
+
+Scan
+----
+
+Full scan with ``SDFHx1`` flops (QN output, so a chain inverts), stitched by
+location with our own script, because OpenROAD's ``scan_replace`` crashes on
+ASAP7. Every flop is on a chain except the first stage of each synchronizer.
+Each clock domain has its own chains. Each tile has ``K`` chains. At the top,
+chain ``k`` of each tile is threaded from ``scan_in[k]`` through tiles 0 to 7
+to ``scan_out[k]``, and the top's own flops form the remaining chains. Clock
+gates take ``SE`` from ``scan_en``, so every flop is clocked in shift. The
+chain counts are set from the first synthesis with at most about 800 flops a
+chain inside a tile.
+
+Floorplan
+---------
+
+The die is a strip of about 6.5:1 with the link deserializers to the north and
+the global sorter to the south. Data flows north to south.
+
+* North band, about 60 um. The SRAM row is centred: twelve SRAMs in six
+  mirrored pairs (FN and N), the pin edges of each pair facing a shared channel
+  of about 16 um that holds the two rings' slices. Column input pins are on the
+  north edge above their ring, and ``clk`` enters at the north edge centre. The
+  sequencer and the compute side of configuration and table access sit at the
+  centre, beside the SRAM row. The APB slave and the ``pclk``, ``presetn`` and
+  ``apb_*`` pins are at the west end. The column bus (324 bits plus the tile
+  configuration write) runs east and west from the SRAM row along the south
+  side of the band on M4 and M6 to a tile feed register bank above each tile.
+* Tile row. Eight tiles in orientation N, with channels of at most 10 um.
+  Column pins on the tile's north edge and candidate pins on its south edge,
+  both on M5. The top has no horizontal layer over a tile (M7 runs
+  north-south, M8 and M9 are power), so every east-west top net runs in the
+  north or south band.
+* South band, about 28 um. A pair merge under the boundary of each tile pair.
+  The outer pairs feed quad merges at the sites of the inner pairs (tiles 2
+  and 3, tiles 4 and 5), and the final merge and output registers sit at the
+  centre with the ``cand_*`` pins on the south edge under them.
+* ``scan_in`` at the west edge, ``scan_out`` at the east edge.
+
+The first estimate is a tile of about 4,000 flops and 3,700 um2 of cells,
+which needs about 6,400 um2 at 58%, for example 110 x 58 um. The die is then
+about 960 x 146 um (6.6:1), and the column bus reaches about 610 um. The
+outline is derived again from the first synthesis and becomes a limit at RTL
+freeze.
+
+Power grid
+----------
+
+The tile has M1 rails and M5 and M6 straps, with its supply pins on M6. The
+top adds an M8 and M9 mesh fed from a modelled bump array, joined to the
+tiles' M6 pins and the SRAMs' M4 pins by stacked vias. The static IR-drop limit
+of 3% per rail is shared out as 1% inside a tile and 2% at the top, counted at
+3 mW per SRAM.
+
+Clock distribution
+------------------
+
+The tile has its own tree with a target insertion delay carried in its timing
+view. The top's tree is balanced to the tiles' internal flops, not to their
+``clk`` pins, and the SRAMs' clock pins are balanced with the ring-slice
+flops rather than put on a separate macro tree. Flat timing of the top with
+all tiles is the check.
+
+Timing budgets
+--------------
+
+* Ports: columns in 425 ps, candidates out 470 ps, APB 4 ns, each counted from
+  the mean clock arrival at the registers. Uncertainty 28 ps for setup and
+  8 ps for hold, and 5% OCV. In ``shift`` every port has 40% of the 10 ns
+  period.
+* The long path is the column bus from a ring slice's read register to the
+  farthest tile feed register, about 610 um. It has a whole cycle and nothing
+  else. If placed timing misses, a stage goes in the middle of each half,
+  using the latency margin.
+* Tile configuration writes ride the column bus from the centre through the
+  tile feed registers, so no compute-clock path starts at the west end.
+* The engine's operand select and its adder trees are in separate stages.
+* The crossings between ``pclk`` at the west end and ``clk`` at the centre are
+  bounded by ``set_max_delay`` of one ``clk`` period.
+
+Vt and leakage
+--------------
+
+Synthesis may use SLVT, LVT and RVT. After each timing-clean routed database,
+leakage recovery swaps cells towards RVT by slack, keeping setup and hold at
+SS and FF. At every level SLVT must end at most 25% and RVT at least 35% of
+the cells, counted by our own script. Leakage at TT is recorded before and
+after.
