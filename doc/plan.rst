@@ -128,34 +128,65 @@ column 18.
    :header-rows: 1
 
    * - stage
-     - cycles
-     - last result loaded at the end of
+     - register
+     - loaded at the end of cycle
    * - window issue, column by column from slot 1 to slot 4
-     - ``N``
-     - ``S + N`` (operand register)
+     - operand strip
+     - ``S + i`` for issue ``i`` = 1 to ``N``
    * - carry-save trees for ET and likelihood
-     - 1
-     - ``S + N + 1``
-   * - final adders
-     - 1
-     - ``S + N + 2``
-   * - local maximum against the neighbours
-     - 1
-     - ``S + N + 3``
-   * - thresholds
-     - 1
-     - ``S + N + 4``
+     - carry-save register
+     - ``S + i + 1``
+   * - final adders, threshold select by bank and ring
+     - window sum register
+     - ``S + i + 2``
+   * - local maximum against the earlier neighbours, thresholds
+     - window line, candidate lanes
+     - ``S + i + 3``
    * - best-four insertion
-     - 1
-     - ``S + N + 5``
+     - best-four register
+     - ``S + i + 4``
    * - tile output register
-     - 1
+     - output register
      - ``S + N + 6``
 
 The tile output register therefore changes at the end of cycle ``S + N + 6``
 and holds until the tile's next run. The split of stages inside the tile is
-the tile's own business as long as the total of ``N + 6`` and the slot rule
-below hold.
+free as long as the total of ``N + 6`` and the slot rule below hold.
+
+Tile microarchitecture
+~~~~~~~~~~~~~~~~~~~~~~
+
+* ``col_done``, ``col_apply`` and the ``cfg_*`` write are registered at the
+  tile's ports. ``col_data`` goes straight into the six slots, each behind its
+  own clock gate.
+* An issue counter walks the four window columns (slots 1 to 4) and, within
+  a column, groups of ``ENGINES`` consecutive rings. Each issue carries a tag
+  (valid, column, group, bank) beside its data.
+* One operand strip serves all engines: three columns by ``ENGINES + 2``
+  rings of 27 bits, chosen by two one-hot AND-OR levels (ring group, then
+  column), with rings past 0 and 11 forced to zero. Engine ``e`` takes rings
+  ``e`` to ``e + 2`` of the strip.
+* Each engine has a 9-to-2 carry-save tree for ET and one for likelihood,
+  registered as sum and carry, then the final adders. The thresholds of each
+  window are selected by its bank and ring in the same stage.
+* The arbiter sees the windows as a stream in issue order. The newest group
+  enters a line of 13 registered entries that shifts by ``ENGINES`` every
+  cycle. Each new window is compared once with each neighbour already in the
+  line (stream distances 1, 11, 12 and 13), and the loser's flag is cleared;
+  a new window's flag starts as its threshold result. Windows that leave the
+  line with their final flag and are centred on slot 2 or 3 become candidate
+  lanes.
+* The best four is a sorted register. Every cycle each valid item, the four
+  held and up to ``ENGINES + 1`` new lanes, gets its rank, and output slot
+  ``r`` takes the item of rank ``r``. The key comparisons are made a cycle
+  ahead, so the insertion cycle holds only an AND-OR, a rank count and a
+  multiplexer.
+* A token from the run's last group loads the output register and clears the
+  best-four register.
+* At two engines the line is a shift register, so each window keeps its own
+  entry until it leaves, comparisons across runs are disabled by position,
+  and each run's last candidates leave two cycles before the next run's first
+  window sums arrive.
 
 .. list-table:: Top schedule after the tiles
    :header-rows: 1
@@ -324,10 +355,18 @@ Units
      - tile
      - ``eid_column_store``
      - six slots of 12 towers x 27 bits in flops, written by slot strobe
+   * - issue control
+     - tile
+     - ``eid_tile_control``
+     - issue counter, window tags, the slot reuse assertion
+   * - operand strip
+     - tile
+     - ``eid_tile_strip``
+     - operand select shared by the engines
    * - window engine (x ``ENGINES``)
      - tile
-     - ``eid_window_engine``
-     - operand select, then carry-save trees for ET and likelihood
+     - ``eid_window_engine``, ``eid_tile_csa9``
+     - carry-save trees and final adders for ET and likelihood
    * - arbiter
      - tile
      - ``eid_arbiter``

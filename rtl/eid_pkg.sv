@@ -1,7 +1,7 @@
 // Block-wide sizes shared by the tile and the top.
 package eid_pkg;
 
-  localparam int ENGINES = 3;             // window engines per tile, 2 to 4
+  localparam int ENGINES = 4;             // window engines per tile, 2 to 4
 
   localparam int RINGS = 12;
   localparam int SLOTS = 6;
