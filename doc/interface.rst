@@ -179,7 +179,9 @@ under way then waits and completes after the release. The registers and the
 committed copy take their reset values. Crossings go on with the active set.
 
 An APB table access that is waiting when ``rst_n`` falls, or that starts
-while the compute domain is in reset, ends with ``apb_pslverr``. A
+while the compute domain is in reset, ends with ``apb_pslverr``. The one
+exception is an access whose acknowledge was already on its way to ``pclk``:
+it completes normally, and a read returns the stored word. A
 configuration commit made while the compute domain is in reset is kept and
 loaded after the release.
 
@@ -222,7 +224,11 @@ commit is still busy. The address's bits 1:0 are ignored.
      - RO
      - 0
      - bits 7:0 count refused and broken crossings, modulo 256. It is cleared
-       by ``rst_n`` and can lag the compute domain by a few ``pclk`` cycles.
+       by ``rst_n``, and ``presetn`` leaves it alone. Each bit is synchronized
+       from a Gray-coded count, so a read lags by up to three ``pclk`` cycles
+       and is exact once the count has been still for three ``pclk`` cycles.
+       While it changes faster than once a ``pclk`` period, a read can return
+       a value the count never had.
    * - 0x0010
      - ``ET_THRESHOLD``
      - RW
@@ -275,8 +281,8 @@ the stored word. Bits 31:16 are reserved: software writes them as zero, and
 lookups use bits 15:0 only. Ring numbers 12 to 15 are unmapped.
 
 * The access waits with ``apb_pready`` low for the first cycle in which the
-  ring slices hold no valid column, at most 64 ``pclk`` cycles in all. Without
-  one it ends with ``apb_pslverr``, and a read then returns zero.
+  ring slices hold no valid column. Without an answer it ends with
+  ``apb_pslverr`` in its 65th access cycle, and a read then returns zero.
 * A table access against column lookups: lookups always win the SRAM. A
   written word is used by every lookup whose bin stage comes after the write
   cycle, so a crossing under way may see the old word in some columns and the

@@ -235,15 +235,21 @@ module eid_config
     .gclk    (capture_clk)
   );
 
+  // The tag and the read word are held data under tbl_ack, so rst_n leaves
+  // them alone: pclk may still see the acknowledge for two cycles after it.
+  always_ff @(posedge clk) begin
+    if (tbl_capture) begin
+      tbl_ack_tag <= tbl_tag;
+    end
+  end
+
   always_ff @(posedge capture_clk) begin
     if (!rst_n) begin
-      tbl_ack_tag <= '0;
       sram_tbl_write <= 1'b0;
       sram_tbl_ring <= '0;
       sram_tbl_addr <= '0;
       sram_tbl_wdata <= '0;
     end else begin
-      tbl_ack_tag <= tbl_tag;
       sram_tbl_write <= tbl_write;
       sram_tbl_ring <= tbl_ring;
       sram_tbl_addr <= tbl_addr;
@@ -279,17 +285,13 @@ module eid_config
 
   eid_clock_gate u_read_gate (
     .clk     (clk),
-    .enable  ((tbl_performed & !sram_tbl_write) | !rst_n),
+    .enable  (tbl_performed & !sram_tbl_write),
     .scan_en (scan_en),
     .gclk    (read_clk)
   );
 
   always_ff @(posedge read_clk) begin
-    if (!rst_n) begin
-      tbl_rdata <= '0;
-    end else begin
-      tbl_rdata <= ring_word;
-    end
+    tbl_rdata <= ring_word;
   end
 
 endmodule

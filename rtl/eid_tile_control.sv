@@ -136,8 +136,18 @@ module eid_tile_control #(
     end
   end
 
+  // The issue counter means nothing before the first reset, so the check
+  // waits for one. The flag has no load outside the assertion.
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen) begin
       assert ((col_load & slot_needed) == '0)
         else $error("eid_tile: slot rewritten (col_load=%b) while the run in progress still reads it (issue index %0d)",
                     col_load, issue_index);

@@ -1,0 +1,159 @@
+Russellite-EID design review
+============================
+
+The plan was reviewed against the requirements before any design work, and
+again later by reading the plan and requirements for cases that break it.
+Each row below is a fault shown by a concrete case, with the fix that the
+specification now carries and the test or run that covers it. Bench runs are
+named by their plusargs (``test=towers`` and so on). Whether each cover has
+run and passed is kept in the README's list of what is open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R1
+     - high
+     - With the sort order as the local-maximum tie rule, one isolated tower of
+       60 gives nine windows of ET 60 and the one at lower eta and phi wins,
+       so the candidate is off-centre and judged against the wrong ring. A
+       second equal tower three columns away then gives no candidate at all.
+     - The local-maximum order breaks ET ties by the higher centre-tower ET,
+       then lower eta, then lower phi. The sort order of the best four and the
+       eight is unchanged.
+     - ``test=towers``: an isolated tower, two equal towers three apart in phi
+       and in eta, towers on own columns 0, 1, 14 and 15 and in both
+       duplicated columns, ties decided by each term of the order.
+   * - R2
+     - medium
+     - At two engines a tile needs 24 issue cycles, but the next crossing
+       rewrites its slot 0 21 cycles after issue starts. With an eta-major
+       issue order a window of one crossing reads a column of the next, and
+       the bank switch reaches the threshold stage while the previous
+       crossing is still judged.
+     - Windows issue column by column from the west. The specification tables
+       each slot's last read against its rewrite for every ``ENGINES``. Each
+       window carries its bank until its thresholds are selected.
+     - The slot reuse assertion in the tile, ``test=slots`` (starts 26 cycles
+       apart with a deposit in every slot), and every run at ``ENGINES`` = 2
+       through the project's engine script.
+   * - R3
+     - high
+     - Tile 7's slot 5, past the duplicated column, was never written, so the
+       tile either never started or took whatever the bus carried, and own
+       column 15 candidates were lost. Tile 0's slot 0 kept reset or scan
+       data.
+     - A separate start strobe ``col_done``. The tile feeds write an all-zero
+       word into tile 0's slot 0 and tile 7's slot 5 every crossing, and tile 7
+       starts two cycles after tile 6 like every other tile.
+     - ``test=towers`` (energy in own columns 0, 1, 14, 15 and both
+       duplicated columns), and the gate-level runs from random and all-ones
+       starts.
+   * - R4
+     - high
+     - A table access that ended with ``apb_pslverr`` left its request on the
+       compute side. It was performed later, and its acknowledge completed the
+       next access, which returned the wrong word. A toggle handshake after
+       ``rst_n`` alone completed at once with stale data.
+     - Four-phase handshakes with a 2-bit tag; an acknowledge with another tag
+       is ignored. Each domain's reset is synchronized into the other and
+       clears that side of both handshakes. Both resets last at least four
+       ``pclk`` periods.
+     - ``test=table`` (an access timed out by back-to-back crossings, then a
+       second access), ``test=reset_compute`` and ``test=reset_apb`` (each
+       reset alone during a pending access, and an access right after),
+       ``test=reset_sweep_table``.
+   * - R5
+     - high
+     - A clock gate that opened only on its write enable kept its flops
+       unclocked during a synchronous reset. After ``rst_n`` alone in
+       mid-crossing, tiles 0 to 3 had switched threshold banks and tiles 4 to 7
+       had not, for every later crossing.
+     - Every clock-gate enable includes its domain's reset. ``rst_n`` clears
+       both banks everywhere and the compute side reloads the committed set.
+     - ``test=reset_compute`` (``rst_n`` alone during a threshold change), the
+       four-state reset simulation from a random start.
+   * - R6
+     - medium
+     - A ``col_valid`` gap or an early ``col_start`` made some tiles run late
+       or not at all, while the output was timed from ``col_start``, so the
+       previous crossing's candidates left under the new crossing number.
+     - The sequencer takes a start only 26 cycles or more after the last
+       taken start and gives output only for complete crossings. The merge
+       takes each tile result once, under capture strobes of complete
+       crossings.
+     - ``test=malformed``: a gap, an early start, 17 and 19 columns, starts 25
+       cycles apart, each followed by a good crossing that must be exact.
+   * - R7
+     - high
+     - The stock tree clocks tile flops about 85 ps after top flops and SRAMs
+       about 150 ps before, so about 2,600 tile feed bits miss hold.
+     - The tile's tree has a target insertion delay carried in its timing
+       view. The top's tree is balanced to the tiles' internal flops and hangs
+       the SRAM clock pins on the register tree. The tile's inputs get a hold
+       budget.
+     - The top's clock-tree report and flat timing at SS and FF (not run yet).
+   * - R8
+     - high
+     - The top cannot route east-west over a tile, so all merge wiring runs in
+       the south band, and a 16 um band could not carry two sorted eights
+       next to the centre.
+     - Quad merges at the inner pair sites, so the busiest stretch carries
+       about 530 nets, in a south band of about 28 um.
+     - The top's global-route congestion at placement, and the floorplan
+       check in CI.
+   * - R9
+     - medium
+     - The compute-clock configuration writes started at the west end, about
+       800 um from tile 7, in one cycle, and table writes crossed about 540 um.
+     - The compute side of configuration and table access sits at the
+       centre, and tile threshold writes ride the column bus through the tile
+       feed registers.
+     - Placed timing at SS of the configuration and table-access paths.
+   * - R10
+     - high
+     - A crossing breaks off in column 10 after tiles 0 and 1 have started. The
+       next complete crossing, 11 cycles later, was taken because the broken
+       one was never accepted, and it rewrote tile 0's slots while the tile
+       still read them. With a configuration set pending, the started tiles
+       had switched threshold banks and the others had not.
+     - Starts send strobes provisionally. The 26-cycle spacing counts from
+       every taken start, broken or not. Tile results of a broken crossing are
+       never captured. ``col_apply`` carries the bank number of each crossing
+       rather than a switch.
+     - ``test=malformed`` (a crossing broken in column 10, then a complete
+       one 26 cycles after the broken start), the slot reuse assertion.
+   * - R11
+     - medium
+     - A deposit of 10 and 50 across a sector boundary: each sector's window on
+       the duplicated column is truncated, so both sectors report a candidate
+       of ET 110, although the plan said that exactly one does.
+     - The claim is withdrawn. Both sectors can report such a deposit, each
+       with the sector-edge flag, and the global sorter keeps one of two
+       edge-flagged candidates with adjacent centres across a boundary.
+     - ``test=towers`` (the deposit as seen by each of the two sectors, as two
+       crossings).
+   * - R12
+     - high
+     - After ``rst_n`` alone the compute side had cleared thresholds and ratio
+       constants, and took the first crossings before the APB side had
+       restored them, so low deposits left as candidates and every tower used
+       ratio bin 7.
+     - After ``rst_n`` the compute domain asks for the committed set and
+       refuses every start until it is loaded.
+     - ``test=reset_compute``, ``test=reset_min``.
+   * - R13
+     - high
+     - After ``rst_n`` the APB side recommitted its registers, so a set that
+       software had only half written became active, and software could change
+       a register while the compute side sampled it.
+     - A separate committed copy in ``pclk``, loaded only by a software commit
+       while no configuration handshake is outstanding. Only this copy is sent
+       and replayed.
+     - ``test=reset_compute`` (a threshold written but not committed before
+       ``rst_n``), ``test=config``, ``test=reset_sweep_commit``.
