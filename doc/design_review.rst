@@ -48,9 +48,11 @@ run and passed is kept in the README's list of what is open.
        tile either never started or took whatever the bus carried, and own
        column 15 candidates were lost. Tile 0's slot 0 kept reset or scan
        data.
-     - A separate start strobe ``col_done``. The tile feeds write an all-zero
-       word into tile 0's slot 0 and tile 7's slot 5 every crossing, and tile 7
-       starts two cycles after tile 6 like every other tile.
+     - A separate start strobe ``col_done``. The ring slices' read registers
+       load an all-zero word in the cycles of input columns -1 and 18, so
+       tile 0's slot 0 and tile 7's slot 5 are written with zeros every
+       crossing, and tile 7 starts two cycles after tile 6 like every other
+       tile.
      - ``test=towers`` (energy in own columns 0, 1, 14, 15 and both
        duplicated columns), and the gate-level runs from random and all-ones
        starts.

@@ -88,8 +88,9 @@ slots. Slot ``k`` (0 to 5) holds input column ``2t - 1 + k``. Slots 2 and 3
 are the own columns, slots 1 and 4 the neighbours whose windows are needed as
 local-maximum neighbours, and slots 0 and 5 the outer operands of those
 windows. Tile 0's slot 0 and tile 7's slot 5 lie past the duplicated columns:
-the tile feed writes an all-zero word there in the cycle that input columns -1
-and 18 would take.
+the read registers of the ring slices load an all-zero word in the cycles that
+input columns -1 and 18 would take, so the column bus carries zeros exactly
+when those two slots load.
 
 A tile computes the 48 windows centred on slots 1 to 4, judges the 24 windows
 of slots 2 and 3, and keeps its best four. A candidate's phi is ``2t + k - 2``
@@ -313,6 +314,45 @@ The start carries the number of the active threshold bank, and the sequencer
 sends it to every tile with the start strobe (``col_apply``) and uses it to
 select the ratio constants of the crossing's columns.
 
+Top microarchitecture
+~~~~~~~~~~~~~~~~~~~~~
+
+* The sequencer registers ``col_valid`` and a start at the ports. ``col_bx``
+  is registered only on a start, behind a clock gate. ``lookup`` is the
+  registered ``col_valid``.
+* A taken start loads a 5-bit hold-off counter with 25 and stores
+  ``active_bank`` as the crossing's bank. ``ratio_bank_sel`` is
+  ``active_bank`` while the ingress register holds a start and the crossing's
+  bank otherwise.
+* The slot strobes come from a 20-bit one-hot register set by the taken
+  start, which moves up one bit a cycle while the crossing is alive. Bit ``i``
+  loads input column ``i - 1`` into the tile feeds, and tile ``t`` takes bits
+  ``2t`` to ``2t + 5`` as its ``col_load``. ``col_done`` is the slot 5 bit.
+* A column with ``col_valid`` low, or a start, in cycles 2 to 18 clears the
+  crossing's alive flag, which stops the remaining strobes. The crossing is
+  complete when column 17 arrives good.
+* The ratio bin is split in two. ``eid_ratio_bins`` at the centre turns the
+  crossing's constants into the bin of each quotient 0 to 15, and each ring
+  slice finds its quotient with 15 carry-save sign tests of
+  ``8 * short >= j * long``, then selects the bin. The constants then stay off
+  the adder paths of the bin stage.
+* The crossing number store has two entries, filled in turn when a crossing
+  completes. Each entry counts its crossing's cycles and raises the capture
+  strobes at cycles ``N + 29`` (pair merges), ``N + 31`` (quad merges),
+  ``N + 33`` (final merge) and the output load at ``N + 35``. Only complete
+  crossings get them, so each tile result is taken once, and tiles 0 to 6 hold
+  their outputs long enough for the common capture cycle.
+* Each merge level has a compare stage under its capture strobe and a select
+  stage one cycle later. Two sorted lists merge by rank: an entry's slot is
+  its own index plus the number of entries of the other list ahead of it.
+  Each key is 20 bits (valid, ET, inverted eta), and the western list wins a
+  tie because all its phi are lower.
+* The output register loads at the end of ``N + 35`` and loads zero in the
+  next cycle, so every output is zero outside the output cycle.
+* The drop count adds refused starts and break-offs. When both come in one
+  cycle the second count waits a cycle, so the Gray code changes one bit at a
+  time.
+
 Units
 -----
 
@@ -326,7 +366,11 @@ Units
    * - ring slice (x12)
      - top
      - ``eid_ring_slice``
-     - ingress registers of its tower, tower ET, energy and ratio bins, SRAM port arbitration, read register
+     - ingress registers of its tower, tower ET, energy bin, the quotient of short over long, SRAM port arbitration, read register with the zero words
+   * - ratio bin table
+     - top, centre
+     - ``eid_ratio_bins``
+     - the ratio bin of each quotient 0 to 15 from the crossing's ratio constants, sent to every ring slice
    * - SRAM wrapper (x12)
      - top
      - ``eid_sram_256x32``
@@ -338,10 +382,10 @@ Units
    * - tile feed (x8)
      - top
      - ``eid_tile_feed``
-     - one register of the column word and of the tile configuration write above each tile, zero words for the outer slots, reset retiming
+     - one register of the column word and of the tile configuration write above each tile, reset retiming
    * - merge
      - top, south band
-     - ``eid_merge_pair``, ``eid_merge_eight``
+     - ``eid_merge_pair``, ``eid_merge_eight``, ``eid_merge_output``
      - 32 sorted-by-four candidates to the sorted eight, as a chain along the south band
    * - APB slave
      - top, west end
