@@ -1,0 +1,68 @@
+# FLOORPLAN
+set north_band 60.0
+set south_band 28.0
+set tile_channel 8.0
+set end_space 6.0
+set sram_channel 16.0
+set core_margin 0.540
+set tile_views build/eid_tile/views
+set macro_lefs [list $sram_lef $tile_views/eid_tile.lef]
+set macro_libs [list \
+  ss $lib_dir/fakeram7_256x32.lib ff $lib_dir/fakeram7_256x32.lib \
+  ss $tile_views/eid_tile_ss.lib ff $tile_views/eid_tile_ff.lib]
+set tile_blocked_layers {M2 M3 M4 M5 M6}
+set vertical_pin_layer M5
+set horizontal_pin_layer M4
+set cand_span 80.0
+
+# POWER GRID
+# M7 carries straps over the tiles to reach their M6 pins. The vias above
+# M6 get the cut pitches that the rule deck wants (V6 45 nm, V8 57 nm).
+set supply_pin_layers {}
+set straps {
+  M5 {width 0.120 spacing 0.072 pitch 5.400 offset 0.300}
+  M6 {width 0.288 spacing 0.096 pitch 5.400 offset 0.513}
+  M7 {width 0.544 spacing 0.224 pitch 10.800 offset 2.000}
+  M8 {width 1.600 spacing 4.400 pitch 12.000 offset 3.000}
+  M9 {width 1.600 spacing 4.400 pitch 12.000 offset 3.000}
+}
+set grid_connections {{M1 M2} {M2 M5} {M5 M6} {M6 M7 0.078} {M7 M8 0.078} {M8 M9 0.114}}
+set macro_grids {
+  fakeram7_256x32 {2.0 2.0 2.0 2.0} M4 M5 {}
+  eid_tile        {0.0 0.0 0.0 0.0} M6 M7 0.078
+}
+
+# Bumps sit on a 25 um checkerboard, so each rail has a bump every 50 um
+# along a row. Each feeds the M9 straps of its net under a 16 um pad.
+set bump_pitch 25.0
+set bump_pad 16.0
+
+# PLACEMENT
+set place_density 0.60
+set max_chain_length 800
+
+# CLOCK TREE
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set hold_margin 5
+
+# ROUTING
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# GDS
+set macro_gds [list build/eid_tile/6_final.gds]
+
+# TIMING REPORT
+# Register groups by the names that synthesis gives the flops.
+set path_groups {
+  column_inputs  {[get_ports col_*]} {[all_registers]}
+  ring_slice     {[get_cells gen_ring*]} {[get_cells {gen_ring* column*}]}
+  column_bus     {[get_cells column*]} {[get_cells gen_tile*col_data*]}
+  feeder         {[get_cells {gen_tile*col_* gen_tile*cfg_* gen_tile*tile_rst_n*}]} {[get_cells -filter "ref_name == eid_tile" *]}
+  configuration  {[get_cells {u_config* cfg_set*}]} {[all_registers]}
+  tile_outputs   {[get_cells -filter "ref_name == eid_tile" *]} {[all_registers]}
+  merge          {[get_cells {gen_pair* gen_quad* final_merged* u_merge_final*}]} {[all_registers]}
+  cand_outputs   {[all_registers]} {[get_ports cand_*]}
+  apb            {[get_cells u_apb_slave*]} {[all_registers]}
+}

@@ -1,0 +1,81 @@
+STAGE = python3 flow/stage.py
+OPENROAD = env QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
+
+# Tile views come from the clock-tree database, or from the placed one
+# (TILE_VIEW_STAGE=place) with the target insertion delay.
+TILE_VIEW_STAGE ?= cts
+TOP_VIEW_STAGE ?= cts
+stage_db = $(if $(filter cts,$(1)),4_cts,3_place).odb
+view_files = build/$(1)/views/$(1).lef build/$(1)/views/$(1)_ss.lib build/$(1)/views/$(1)_ff.lib
+TILE_VIEWS = $(call view_files,eid_tile)
+
+# Inputs of every physical stage of a level.
+flow_inputs = flow/common.tcl flow/$(1).tcl constraints/$(1).func.sdc
+
+# $(1) target prefix, $(2) level, $(3) extra floorplan inputs, $(4) view stage
+define level_rules
+.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-cts $(1)-route $(1)-final $(1)-views
+
+$(1)-synth:
+	$$(STAGE) $(2)/synth --inputs 'rtl/*.sv' flow/synth.tcl \
+	  --outputs build/$(2)/1_synth.v --log build/$(2)/logs/1_synth.log \
+	  -- env LEVEL=$(2) OUT_DIR=build/$(2) TMPDIR=/tmp yosys -c flow/synth.tcl
+
+$(1)-floorplan: $(1)-synth
+	$$(STAGE) $(2)/floorplan --inputs build/$(2)/1_synth.v $(call flow_inputs,$(2)) \
+	  flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl $(3) \
+	  --outputs build/$(2)/2_floorplan.odb --log build/$(2)/logs/2_floorplan.log \
+	  -- env LEVEL=$(2) $$(OPENROAD) flow/floorplan.tcl
+
+$(1)-place: $(1)-floorplan
+	$$(STAGE) $(2)/place --inputs build/$(2)/2_floorplan.odb $(call flow_inputs,$(2)) \
+	  flow/place.tcl flow/scan_stitch.tcl rtl/eid_pkg.sv \
+	  --outputs build/$(2)/3_place.odb --log build/$(2)/logs/3_place.log \
+	  -- env LEVEL=$(2) $$(OPENROAD) flow/place.tcl
+
+$(1)-cts: $(1)-place
+	$$(STAGE) $(2)/cts --inputs build/$(2)/3_place.odb $(call flow_inputs,$(2)) flow/cts.tcl \
+	  --outputs build/$(2)/4_cts.odb --log build/$(2)/logs/4_cts.log \
+	  -- env LEVEL=$(2) $$(OPENROAD) flow/cts.tcl
+
+$(1)-route: $(1)-cts
+	$$(STAGE) $(2)/route --inputs build/$(2)/4_cts.odb $(call flow_inputs,$(2)) flow/route.tcl \
+	  --outputs build/$(2)/5_route.odb --log build/$(2)/logs/5_route.log \
+	  -- env LEVEL=$(2) $$(OPENROAD) flow/route.tcl
+
+$(1)-final: $(1)-route
+	$$(STAGE) $(2)/final --inputs build/$(2)/5_route.odb $(call flow_inputs,$(2)) flow/final.tcl \
+	  --outputs build/$(2)/6_final.odb build/$(2)/6_final.gds build/$(2)/6_final.v build/$(2)/6_final.def \
+	  --log build/$(2)/logs/6_final.log \
+	  -- env LEVEL=$(2) $$(OPENROAD) flow/final.tcl
+
+# Each corner is written in a session of its own.
+$(1)-views: $(1)-$(4)
+	$$(STAGE) $(2)/views --inputs build/$(2)/$(call stage_db,$(4)) $(call flow_inputs,$(2)) flow/views.tcl \
+	  --outputs $(call view_files,$(2)) --log build/$(2)/logs/views.log \
+	  -- sh -c 'for corner in ss ff; do env LEVEL=$(2) DATABASE=build/$(2)/$(call stage_db,$(4)) CORNER=$$$$corner $$(OPENROAD) flow/views.tcl || exit 1; done'
+endef
+
+$(eval $(call level_rules,tile,eid_tile,,$(TILE_VIEW_STAGE)))
+$(eval $(call level_rules,top,eid_top,$(TILE_VIEWS),$(TOP_VIEW_STAGE)))
+
+top-floorplan: tile-views
+top-final: tile-final
+
+# CI
+# Synthesis to global placement of the tile, with its scan chains stitched.
+.PHONY: tile-gpl check-floorplan-gpl check-floorplan place
+tile-gpl: tile-floorplan
+	$(STAGE) eid_tile/gpl --inputs build/eid_tile/2_floorplan.odb $(call flow_inputs,eid_tile) \
+	  flow/place.tcl flow/scan_stitch.tcl rtl/eid_pkg.sv \
+	  --outputs build/eid_tile/3_gpl.odb --log build/eid_tile/logs/3_gpl.log \
+	  -- env LEVEL=eid_tile STOP_AFTER_GLOBAL=1 $(OPENROAD) flow/place.tcl
+
+check-floorplan-gpl:
+	env LEVEL=eid_tile DATABASE=build/eid_tile/3_gpl.odb $(OPENROAD) tests/check_floorplan.tcl
+
+check-floorplan:
+	env LEVEL=eid_tile DATABASE=build/eid_tile/3_place.odb $(OPENROAD) tests/check_floorplan.tcl
+	env LEVEL=eid_top DATABASE=build/eid_top/3_place.odb $(OPENROAD) tests/check_floorplan.tcl
+
+place: tile-place top-place

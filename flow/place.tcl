@@ -1,0 +1,61 @@
+source flow/common.tcl
+open_stage $out_dir/2_floorplan.odb
+
+# GLOBAL PLACEMENT
+# scan_stitch wants every SE pin on the scan_en net itself, so the placer's
+# buffering leaves that net alone until the chains are stitched.
+set_dont_touch [get_nets scan_en]
+global_placement -timing_driven -routability_driven -density $place_density
+
+# SCAN STITCH
+if {![file exists flow/scan_stitch.tcl]} {
+  error "flow/scan_stitch.tcl is missing: the scan chains cannot be stitched"
+}
+source flow/scan_stitch.tcl
+scan_stitch
+unset_dont_touch [get_nets scan_en]
+check_constrained
+global_placement -incremental -timing_driven -routability_driven -density $place_density
+
+# The CI run stops here, once the cells are legal.
+if {[info exists ::env(STOP_AFTER_GLOBAL)]} {
+  detailed_placement
+  check_placement
+  check_macros
+  global_connect
+  check_supplies
+  write_db $out_dir/3_gpl.odb
+  exit
+}
+
+# DESIGN REPAIR
+estimate_parasitics -placement
+buffer_ports -inputs -outputs
+repair_design
+
+# DETAILED PLACEMENT
+detailed_placement
+optimize_mirroring
+
+# TIMING REPAIR
+estimate_parasitics -placement
+repair_timing -setup -repair_tns 100
+detailed_placement
+check_placement
+check_macros
+global_connect
+check_supplies
+
+write_db $out_dir/3_place.odb
+
+# REPORTS
+estimate_parasitics -placement
+report_stage 3_place
+save_image -width 2000 -display_option {Nets/* false} $report_dir/3_place.png
+
+# Global routing here only measures congestion; the routes are not kept.
+tee -quiet -variable routing "global_route -verbose -allow_congestion"
+set report [open $report_dir/3_congestion.rpt w]
+puts $report [string range $routing [string first "Final congestion report" $routing] end]
+close $report
+save_image -width 2000 -display_option {{Heat Maps/Routing Congestion} true} $report_dir/3_congestion.png
