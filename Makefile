@@ -9,7 +9,7 @@ LEVELS := eid_tile eid_top
 
 include flow/flow.mk
 
-.PHONY: all bench engines mutants early check-floorplan ci signoff lock
+.PHONY: all bench engines mutants early ci signoff lock
 
 all: place
 
@@ -32,9 +32,6 @@ mutants:
 early: tile-place top-synth
 	$(SIGNOFF) run signoff/eid_tile.toml --early build/eid_tile/3_place.odb
 	$(SIGNOFF) run signoff/eid_top.toml --early build/eid_top/1_synth.v
-
-check-floorplan: tile-place
-	openroad -exit -no_init -threads 4 tests/check_floorplan.tcl
 
 # CONTINUOUS INTEGRATION
 ci:

@@ -38,10 +38,10 @@ set_input_delay {*}$clk_outside -min 0 [get_ports col_*]
 set_output_delay {*}$clk_outside -max 470 [get_ports cand_*]
 set_output_delay {*}$clk_outside -min 0 [get_ports cand_*]
 
-# CLK: SCAN CHAINS 0 TO 12
+# CLK: SCAN CHAINS 0 TO 15
 set clk_scan_in {scan_en}
 set clk_scan_out {}
-for {set chain 0} {$chain < 13} {incr chain} {
+for {set chain 0} {$chain < 16} {incr chain} {
   lappend clk_scan_in "scan_in\[$chain\]"
   lappend clk_scan_out "scan_out\[$chain\]"
 }
@@ -65,12 +65,12 @@ set_input_delay {*}$pclk_outside -min 0 $apb_inputs
 set_output_delay {*}$pclk_outside -max 4000 $apb_outputs
 set_output_delay {*}$pclk_outside -min 0 $apb_outputs
 
-# PCLK: SCAN CHAIN 13
+# PCLK: SCAN CHAIN 16
 set pclk_scan_budget [expr {0.4 * $pclk_period}]
-set_input_delay {*}$pclk_outside -max $pclk_scan_budget [get_ports {scan_in[13]}]
-set_input_delay {*}$pclk_outside -min 0 [get_ports {scan_in[13]}]
-set_output_delay {*}$pclk_outside -max $pclk_scan_budget [get_ports {scan_out[13]}]
-set_output_delay {*}$pclk_outside -min 0 [get_ports {scan_out[13]}]
+set_input_delay {*}$pclk_outside -max $pclk_scan_budget [get_ports {scan_in[16]}]
+set_input_delay {*}$pclk_outside -min 0 [get_ports {scan_in[16]}]
+set_output_delay {*}$pclk_outside -max $pclk_scan_budget [get_ports {scan_out[16]}]
+set_output_delay {*}$pclk_outside -min 0 [get_ports {scan_out[16]}]
 
 # PCLK: RESET
 # The raw APB reset is asynchronous and reaches only its synchronizer, so it is bounded instead of timed.

@@ -28,10 +28,10 @@ source /opt/signoff/sdc.tcl
 set clk_outside [at_mean_arrival clk]
 set pclk_outside [at_mean_arrival pclk]
 
-# CLK: COLUMNS, CANDIDATES AND SCAN CHAINS 0 TO 12
+# CLK: COLUMNS, CANDIDATES AND SCAN CHAINS 0 TO 15
 set clk_inputs [get_ports col_*]
 set clk_outputs [get_ports cand_*]
-for {set chain 0} {$chain < 13} {incr chain} {
+for {set chain 0} {$chain < 16} {incr chain} {
   lappend clk_inputs [get_ports "scan_in\[$chain\]"]
   lappend clk_outputs [get_ports "scan_out\[$chain\]"]
 }
@@ -47,9 +47,9 @@ set_input_delay {*}$clk_outside 0 [get_ports rst_n]
 set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
-# PCLK: APB AND SCAN CHAIN 13
-set pclk_inputs [get_ports {apb_paddr* apb_psel apb_penable apb_pwrite apb_pwdata* scan_in[13]}]
-set pclk_outputs [get_ports {apb_prdata* apb_pready apb_pslverr scan_out[13]}]
+# PCLK: APB AND SCAN CHAIN 16
+set pclk_inputs [get_ports {apb_paddr* apb_psel apb_penable apb_pwrite apb_pwdata* scan_in[16]}]
+set pclk_outputs [get_ports {apb_prdata* apb_pready apb_pslverr scan_out[16]}]
 set pclk_budget [expr {0.4 * $pclk_period}]
 set_input_delay {*}$pclk_outside -max $pclk_budget $pclk_inputs
 set_input_delay {*}$pclk_outside -min 0 $pclk_inputs

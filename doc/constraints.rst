@@ -96,11 +96,11 @@ Top port budgets
      - ``pclk``
      - 4000 / 0
      - 4000 / 0
-   * - ``scan_en``, ``scan_in[0..12]``, ``scan_out[0..12]``
+   * - ``scan_en``, ``scan_in[0..15]``, ``scan_out[0..15]``
      - ``clk``
      - 376.4 / 0
      - 4000 / 0
-   * - ``scan_in[13]``, ``scan_out[13]``
+   * - ``scan_in[16]``, ``scan_out[16]``
      - ``pclk``
      - 4000 / 0
      - 4000 / 0
@@ -113,7 +113,7 @@ Top port budgets
      - bounded, see below
      - bounded
 
-Chain 13 holds the ``pclk`` flops, so its ports follow ``pclk``. The scan
+Chain 16 holds the ``pclk`` flops, so its ports follow ``pclk``. The scan
 budget is 40% of the period of the chain's clock.
 
 Tile port budgets

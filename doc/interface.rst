@@ -109,15 +109,15 @@ tower ``i`` in the ``i``-th field from bit 0.
      - scan shift enable, 0 in functional mode
    * - ``scan_in``
      - in
-     - 14
+     - 17
      - scan chain inputs
    * - ``scan_out``
      - out
-     - 14
+     - 17
      - scan chain outputs, 0 in the RTL, driven by the chains after scan insertion
 
-Scan chains 0 to 5 thread chain ``k`` of tiles 0 to 7 in that order. Chains 6
-to 12 hold the top's ``clk`` flops and chain 13 its ``pclk`` flops.
+Scan chains 0 to 6 thread chain ``k`` of tiles 0 to 7 in that order. Chains 7
+to 15 hold the top's ``clk`` flops and chain 16 its ``pclk`` flops.
 
 Column input
 ------------
@@ -377,11 +377,11 @@ The tile never knows its index.
      - scan shift enable
    * - ``scan_in``
      - in
-     - 6
+     - 7
      - scan chain inputs
    * - ``scan_out``
      - out
-     - 6
+     - 7
      - scan chain outputs, 0 in the RTL
 
 A run starts at the edge where ``col_done`` is high (end of cycle ``S``). The

@@ -658,9 +658,12 @@ ASAP7. Every flop is on a chain except the first stage of each synchronizer.
 Each clock domain has its own chains. Each tile has ``K`` chains. At the top,
 chain ``k`` of each tile is threaded from ``scan_in[k]`` through tiles 0 to 7
 to ``scan_out[k]``, and the top's own flops form the remaining chains. Clock
-gates take ``SE`` from ``scan_en``, so every flop is clocked in shift. The
-chain counts are set from the first synthesis with at most about 800 flops a
-chain inside a tile.
+gates take ``SE`` from ``scan_en``, so every flop is clocked in shift.
+
+From the first synthesis at four engines, a tile has 4,831 flops on seven
+chains of 690, and the top has about 7,200 ``clk`` flops on nine chains of at
+most 800 and 669 ``pclk`` flops on one chain. The threaded chains are 8 x 690
+= 5,520 flops long and set the shift time, 55 us at 100 MHz.
 
 Floorplan
 ---------

@@ -18,8 +18,8 @@ package eid_pkg;
   localparam int TILE_CANDS = 4;
   localparam int OUT_CANDS = 8;
 
-  localparam int TILE_SCAN_CHAINS = 6;
-  localparam int TOP_CLK_SCAN_CHAINS = 7;
+  localparam int TILE_SCAN_CHAINS = 7;
+  localparam int TOP_CLK_SCAN_CHAINS = 9;
   localparam int TOP_PCLK_SCAN_CHAINS = 1;
   localparam int SCAN_CHAINS = TILE_SCAN_CHAINS + TOP_CLK_SCAN_CHAINS + TOP_PCLK_SCAN_CHAINS;
 

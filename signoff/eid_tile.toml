@@ -14,6 +14,11 @@ sdc = ["constraints/eid_tile.func.sdc"]
 name = "shift"
 sdc = ["constraints/eid_tile.shift.sdc"]
 
+# The tile holds no SRAM; the bench around it does, since it tests the tile
+# where it stands in the top.
+[[macro]]
+name = "fakeram7_256x32"
+
 # Port budgets of the partition, derived from the top's timing of the tile
 # feed registers and the merge inputs (Russellite-EID constraints, Tile).
 [[timing.port]]

@@ -27,8 +27,8 @@ step lock signoff lock
 step bench-top signoff run signoff/eid_top.toml --only lock,design,bench
 step bench-tile signoff run signoff/eid_tile.toml --only lock,design,bench
 step engines tests/bench_engines.sh 2 4
-step mutants-top signoff run signoff/eid_top.toml --only mutants
-step mutants-tile signoff run signoff/eid_tile.toml --only mutants
+step mutants-top signoff run signoff/eid_top.toml --only mutants -j 12
+step mutants-tile signoff run signoff/eid_tile.toml --only mutants -j 12
 
 # TILE FLOW THROUGH GLOBAL PLACEMENT
 step tile-gpl make tile-gpl
