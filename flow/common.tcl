@@ -193,9 +193,14 @@ proc report_stage {stage} {
   set cells 0
   set area 0
   set buffers 0
+  set macro_area 0
   foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock] || [$master getType] in {CORE_WELLTAP ENDCAP}} {
+    if {[$master isBlock]} {
+      set macro_area [expr {$macro_area + [$master getWidth] * double([$master getHeight])}]
+      continue
+    }
+    if {[$master getType] in {CORE_WELLTAP ENDCAP}} {
       continue
     }
     incr cells
@@ -207,9 +212,9 @@ proc report_stage {stage} {
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   set core [[ord::get_db_block] getCoreArea]
   set area [expr {$area / double($dbu * $dbu)}]
-  set core_area [expr {[$core dx] * double([$core dy]) / ($dbu * $dbu)}]
+  set free_area [expr {([$core dx] * double([$core dy]) - $macro_area) / ($dbu * $dbu)}]
   puts $report "standard cells $cells ($buffers buffers), [format %.1f $area] um2,\
-    [format %.1f [expr {100 * $area / $core_area}]]% of the core"
+    [format %.1f [expr {100 * $area / $free_area}]]% of the core outside macros"
 
   puts $report "\nworst setup path per group at ss (ps)"
   foreach {name from to} $path_groups {

@@ -60,7 +60,8 @@ set path_groups {
   ring_slice     {[get_cells gen_ring*]} {[get_cells {gen_ring* column*}]}
   column_bus     {[get_cells column*]} {[get_cells gen_tile*col_data*]}
   feeder         {[get_cells {gen_tile*col_* gen_tile*cfg_* gen_tile*tile_rst_n*}]} {[get_cells -filter "ref_name == eid_tile" *]}
-  configuration  {[get_cells {u_config* cfg_set*}]} {[all_registers]}
+  configuration  {[get_cells u_config*]} {[get_cells {gen_tile* gen_ring*}]}
+  crossings      {[get_cells {u_apb_slave* cfg_set* tbl_*}]} {[get_cells u_config*]}
   tile_outputs   {[get_cells -filter "ref_name == eid_tile" *]} {[all_registers]}
   merge          {[get_cells {gen_pair* gen_quad* final_merged* u_merge_final*}]} {[all_registers]}
   cand_outputs   {[all_registers]} {[get_ports cand_*]}

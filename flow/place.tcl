@@ -51,11 +51,21 @@ write_db $out_dir/3_place.odb
 # REPORTS
 estimate_parasitics -placement
 report_stage 3_place
-save_image -width 2000 -display_option {Nets/* false} $report_dir/3_place.png
+
+# A whole-die picture, and the centre at full detail for the top.
+set die [[ord::get_db_block] getDieArea]
+set die_width [ord::dbu_to_microns [$die dx]]
+set die_height [ord::dbu_to_microns [$die dy]]
+save_image -resolution [expr {$die_width / 3000}] -display_option {Nets/* false} $report_dir/3_place.png
+set centre [expr {$die_width / 2}]
+save_image -area [list [expr {max(0, $centre - 100)}] 0 [expr {min($die_width, $centre + 100)}] $die_height] \
+  -resolution 0.05 -display_option {Nets/* false} $report_dir/3_place_centre.png
 
 # Global routing here only measures congestion; the routes are not kept.
 tee -quiet -variable routing "global_route -verbose -allow_congestion"
 set report [open $report_dir/3_congestion.rpt w]
 puts $report [string range $routing [string first "Final congestion report" $routing] end]
 close $report
-save_image -width 2000 -display_option {{Heat Maps/Routing Congestion} true} $report_dir/3_congestion.png
+gui::set_heatmap Routing rebuild
+save_image -resolution [expr {$die_width / 3000}] -display_option {{Heat Maps/Routing Congestion} true} \
+  $report_dir/3_congestion.png

@@ -134,7 +134,7 @@ if {$level eq "eid_tile"} {
     pin_rule [concat [bits col_long $low [expr {$low + 9}]] [bits col_short $low [expr {$low + 9}]]] \
       top $vertical_pin_layer $west $east
   }
-  pin_rule {clk col_valid col_start col_bx*} top $vertical_pin_layer [expr {$centre - 10}] [expr {$centre + 10}]
+  pin_rule {clk rst_n col_valid col_start col_bx*} top $vertical_pin_layer [expr {$centre - 10}] [expr {$centre + 10}]
   pin_rule {cand_*} bottom $vertical_pin_layer [expr {$centre - $cand_span / 2}] [expr {$centre + $cand_span / 2}]
   pin_rule {pclk presetn apb_* scan_en scan_in*} left $horizontal_pin_layer
   pin_rule {scan_out*} right $horizontal_pin_layer
@@ -234,14 +234,35 @@ if {$level eq "eid_top"} {
 
 # SCAN CHAINS
 # Each chain runs from scan_in[k] to scan_out[k] over SI and QN, through
-# buffers and the tiles' own chains.
-proc next_load {net} {
+# buffers and the tiles' own chains. A QN net can also feed logic, so the
+# next link is searched through buffers and inverters only.
+proc next_link {net index} {
+  if {"scan_out\[$index\]" in [lmap term [$net getBTerms] {$term getName}]} {
+    return end
+  }
   foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set pin [[$iterm getMTerm] getName]
+    if {[string match SDFH* [[$inst getMaster] getName]] && $pin eq "SI"} {
+      return $iterm
+    }
+    if {[[$inst getMaster] isBlock] && $pin eq "scan_in\[$index\]"} {
       return $iterm
     }
   }
-  return NULL
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
+      set found [next_link [[$inst findITerm Y] getNet] $index]
+      if {$found ne ""} {
+        return $found
+      }
+    }
+  }
+  return ""
 }
 set scan_flops 0
 foreach inst [$block getInsts] {
@@ -258,37 +279,29 @@ foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   set length 0
   set blocks 0
-  set steps 0
   while {1} {
-    if {[incr steps] > 100000} {
-      fail "chain $index does not end"
+    set link [next_link $net $index]
+    if {$link eq "end"} {
       break
     }
-    if {"scan_out\[$index\]" in [lmap term [$net getBTerms] {$term getName}]} {
-      break
-    }
-    set load [next_load $net]
-    if {$load eq "NULL"} {
+    if {$link eq ""} {
       fail "chain $index breaks at net [$net getName]"
       break
     }
-    set inst [$load getInst]
-    set master [[$inst getMaster] getName]
-    set pin [[$load getMTerm] getName]
-    if {[string match SDFH* $master] && $pin eq "SI"} {
-      incr length
-      set net [[$inst findITerm QN] getNet]
-    } elseif {[[$inst getMaster] isBlock] && $pin eq "scan_in\[$index\]"} {
+    set inst [$link getInst]
+    if {[[$inst getMaster] isBlock]} {
       incr blocks
       set net [[$inst findITerm "scan_out\[$index\]"] getNet]
-    } elseif {[regexp {^(BUF|HB|INV)} $master]} {
-      set net [[$inst findITerm Y] getNet]
     } else {
-      fail "chain $index runs into $master/$pin"
-      break
+      incr length
+      set net [[$inst findITerm QN] getNet]
     }
     if {$net eq "NULL"} {
       fail "chain $index ends unconnected at [$inst getName]"
+      break
+    }
+    if {$length + $blocks > $scan_flops + 8} {
+      fail "chain $index does not end"
       break
     }
   }
