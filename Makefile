@@ -9,7 +9,7 @@ LEVELS := eid_tile eid_top
 
 include flow/flow.mk
 
-.PHONY: all bench engines mutants early ci signoff lock
+.PHONY: all bench engines mutants early ci signoff lock check-scan check-reset check-vt
 
 all: place
 
@@ -37,7 +37,26 @@ early: tile-place top-synth
 ci:
 	tests/ci.sh
 
+# OWN CHECKS ON THE FINAL NETLISTS
+check-scan: tile-final top-final
+	tests/scan_shift.py eid_tile build/eid_tile/6_final.v
+	tests/scan_shift.py eid_top build/eid_top/6_final.v --tile build/eid_tile/6_final.v
+
+check-reset: tile-final top-final
+	tests/reset_sim.sh eid_tile build/eid_tile/6_final.v
+	tests/reset_sim.sh eid_top build/eid_top/6_final.v build/eid_tile/6_final.v
+
+check-vt: tile-final top-final
+	tests/vt_shares.py eid_tile build/eid_tile/6_final.odb
+	tests/vt_shares.py eid_top build/eid_top/6_final.odb
+
 # SIGN-OFF
+# Each step runs even when an earlier one fails, and make fails at the end.
 signoff: tile-final tile-views top-final
-	$(SIGNOFF) run signoff/eid_tile.toml
-	$(SIGNOFF) run signoff/eid_top.toml
+	status=0; \
+	$(SIGNOFF) run signoff/eid_tile.toml || status=1; \
+	$(SIGNOFF) run signoff/eid_top.toml || status=1; \
+	$(MAKE) check-scan || status=1; \
+	$(MAKE) check-reset || status=1; \
+	$(MAKE) check-vt || status=1; \
+	exit $$status

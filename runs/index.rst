@@ -1,0 +1,92 @@
+Runs
+====
+
+Each run that decided something has a record beside this table. Commits are
+those of the tree the run was made from; a run made between two commits
+names the earlier one and says so in its record. Timing before the clock
+tree uses ideal clocks. Figures at the top rest on the SRAMs' typical-only
+view and are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS (ps, SS)
+     - TNS (ps)
+     - hold (ps, FF)
+     - overflow
+     - DRC
+     - area (um2 of cells)
+     - record
+   * - R01
+     - both
+     - synthesis
+     - +377 (tile), +161 (top), no wires
+     - 0
+     - --
+     - --
+     - --
+     - 3,020 (tile), 6,465 (top)
+     - ``r01_first_synthesis.rst``
+   * - R02
+     - tile
+     - placement
+     - +127.1
+     - 0
+     - --
+     - 0
+     - --
+     - 3,386
+     - ``r02_tile_placement.rst``
+   * - R03
+     - top
+     - placement, three attempts
+     - crash, fail, then +27.2
+     - 0
+     - --
+     - 0
+     - --
+     - 7,319
+     - ``r03_top_placement.rst``
+   * - R04
+     - tile
+     - global placement, floorplan check
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - ``r04_scan_chain_length.rst``
+   * - R05
+     - both
+     - placement after the chain change
+     - +150.1 (tile), +42.4 (top)
+     - 0
+     - --
+     - 0
+     - --
+     - 3,389 (tile), 7,320 (top)
+     - ``r05_placement_seven_chains.rst``
+   * - R06
+     - tile
+     - clock tree
+     - +156.3
+     - 0
+     - +9.5
+     - 0
+     - --
+     - 3,791
+     - ``r05_placement_seven_chains.rst``
+   * - R07
+     - top
+     - bench and mutants
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - ``r07_bench_and_mutants.rst``
