@@ -90,3 +90,13 @@ view and are estimates.
      - --
      - --
      - ``r07_bench_and_mutants.rst``
+   * - R08
+     - both
+     - CI on a clean clone
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - ``r08_ci.rst``

@@ -69,13 +69,16 @@ Open:
   sites (R03); they need fences.
 - The tile's hold budget on `col_data` costs about 1,200 hold buffers (R06).
 - Coverage is not yet in CI, and RTL freeze is not declared.
+- The locked limits give each level twice its planned cell count as `cells`,
+  which loosens the size check; this stands in `signoff/pending`.
 
 ## Using it
 
 Tools: the `signoff` command (the project's sign-off), Yosys with
 `read_slang`, OpenROAD, OpenSTA, Verilator, Icarus Verilog, Python 3 and GNU
 make, with the ASAP7 platform under `$FLOW_HOME`. Results go to `build/`.
-The test command, which CI runs, is `make ci`.
+The test command, which CI runs, is `make ci`. On commit `b198139` it took
+22 minutes on 15 cores and closed with `ci: 11 passed, 0 failed` (R08).
 
 | command | what it does |
 |---|---|
