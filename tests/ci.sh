@@ -26,6 +26,8 @@ step() {
 step lock signoff lock
 step bench-top signoff run signoff/eid_top.toml --only lock,design,bench
 step bench-tile signoff run signoff/eid_tile.toml --only lock,design,bench
+step coverage-top signoff run signoff/eid_top.toml --only coverage -j 12
+step coverage-tile signoff run signoff/eid_tile.toml --only coverage -j 12
 step engines tests/bench_engines.sh 2 4
 step mutants-top signoff run signoff/eid_top.toml --only mutants -j 12
 step mutants-tile signoff run signoff/eid_tile.toml --only mutants -j 12

@@ -40,6 +40,7 @@ estimates. The design is signed off only by a `SIGNOFF PASS` of the
 | channels between tiles | 10 um at most | 8.05 um | R05 |
 | global-route overflow | none before detailed routing | none at placement, both levels | R05 |
 | mutants | 26 of 30 and 14 of 20 | top 27 and 15, tile 27 and 20 | R07 |
+| coverage | 90% of lines and branches | 100% and 100% at both levels | `signoff run --only coverage` |
 | SLVT share after recovery | 25% at most | not yet (synthesis: tile 15.5%, top 18.8%) | R01 |
 | RVT share after recovery | 35% at least | not yet (synthesis: tile 56.8%, top 62.9%) | R01 |
 | static IR drop | 1% tile, 2% top | not run | |
@@ -68,7 +69,8 @@ Open:
 - The placer put the APB slave and the pair merges away from their planned
   sites (R03); they need fences.
 - The tile's hold budget on `col_data` costs about 1,200 hold buffers (R06).
-- Coverage is not yet in CI, and RTL freeze is not declared.
+- RTL freeze is not declared. Coverage is in CI already: 100% of lines and
+  branches at both levels (`signoff run --only coverage`).
 - The locked limits give each level twice its planned cell count as `cells`,
   which loosens the size check; this stands in `signoff/pending`.
 
@@ -82,7 +84,7 @@ The test command, which CI runs, is `make ci`. On commit `b198139` it took
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: bench of both levels, engines 2 and 4, mutants, the tile through global placement, early checks of both levels, floorplan check |
+| `make ci` | the test command: bench and coverage of both levels, engines 2 and 4, mutants, the tile through global placement, early checks of both levels, floorplan check |
 | `make place` | synthesis to placement of the tile, its views, then the top |
 | `make bench` | `signoff run --only lock,design,bench` for both levels |
 | `make engines` | the bench at two, three and four engines |
