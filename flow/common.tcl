@@ -25,7 +25,7 @@ set tap_cell TAPCELL_ASAP7_75t_L
 # loaded corner leaks into the first one's clock-to-output.
 set corner_tags {ss SS ff FF}
 if {[info exists ::env(CORNER)]} {
-  set corner_tags [list $::env(CORNER) [dict get $corner_tags $::env(CORNER)]]
+  set corner_tags [list $::env(CORNER) [string toupper $::env(CORNER)]]
 }
 define_corners {*}[dict keys $corner_tags]
 set lib_dir $platform/lib/NLDM

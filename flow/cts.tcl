@@ -7,8 +7,8 @@ open_stage $out_dir/3_place.odb
 set_wire_rc -clock -layer M5
 
 # The SRAM clock pins leave the tree builder, which would put them on a
-# macro tree of their own, and join the nearest register leaf of the same
-# ungated clock afterwards, so they are balanced with the ring slices.
+# macro tree of their own, and the level's hang_sram_clocks puts them on the
+# register tree afterwards, so that they are balanced with the ring slices.
 set block [ord::get_db_block]
 set sram_clocks {}
 foreach inst [$block getInsts] {
@@ -22,50 +22,8 @@ foreach inst [$block getInsts] {
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_enable -repair_clock_nets
 
-# The net that a leaf comes from through tree buffers only.
-proc clock_source {net} {
-  while {1} {
-    set driver NULL
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver $iterm
-      }
-    }
-    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
-      return [$net getName]
-    }
-    set net [[[$driver getInst] findITerm A] getNet]
-  }
-}
-
 if {[llength $sram_clocks] > 0} {
-  set leaves {}
-  foreach inst [$block getInsts] {
-    set clock [$inst findITerm CLK]
-    if {$clock eq "NULL" || [$clock getNet] eq "NULL" || ![[$inst getMaster] isSequential]} {
-      continue
-    }
-    set net [$clock getNet]
-    lappend leaves [list [clock_source $net] $net {*}[$inst getLocation]]
-  }
-  foreach {iterm root} $sram_clocks {
-    lassign [$iterm getAvgXY] found x y
-    set best {}
-    set distance 1e18
-    foreach leaf $leaves {
-      lassign $leaf source net leaf_x leaf_y
-      set span [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-      if {$source eq $root && $span < $distance} {
-        set distance $span
-        set best $net
-      }
-    }
-    if {$best eq ""} {
-      error "no register leaf of $root for [[$iterm getInst] getName]"
-    }
-    $iterm connect $best
-    puts "[[$iterm getInst] getName]/clk on [$best getName], [format %.1f [expr {$distance / 1000.0}]] um away"
-  }
+  hang_sram_clocks $sram_clocks
 }
 
 set_propagated_clock [all_clocks]
@@ -76,6 +34,7 @@ detailed_placement
 
 # TIMING REPAIR
 estimate_parasitics -placement
+repair_design
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
@@ -92,3 +51,68 @@ report_stage 4_cts
 report_clock_latency -scenes ss >> $report_dir/4_cts.rpt
 report_clock_skew -scenes ss >> $report_dir/4_cts.rpt
 report_clock_skew -hold -scenes ff >> $report_dir/4_cts.rpt
+
+# CLOCK ARRIVALS
+# Rising clk at each group of sinks, midway between early and late. A tile's
+# flops count from its clk pin plus the mean of the view's shortest and
+# longest clock tree paths.
+set insertion {}
+foreach {corner lib} $macro_libs {
+  if {![dict exists $corner_tags $corner]} {
+    continue
+  }
+  set handle [open $lib]
+  set text [read $handle]
+  close $handle
+  if {[regexp {min_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([-0-9.]+)"\)} $text -> shortest]
+      && [regexp {max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([-0-9.]+)"\)} $text -> longest]} {
+    dict set insertion $corner [expr {($shortest + $longest) / 2}]
+  }
+}
+
+set arrivals {}
+foreach pin [get_pins -hierarchical */clk] {
+  set cell [get_property [get_cells -of_objects $pin] ref_name]
+  if {$cell ni {eid_tile fakeram7_256x32}} {
+    continue
+  }
+  set group [expr {$cell eq "eid_tile" ? "tile flops" : "SRAM clk pins"}]
+  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+  dict for {corner time} [dict get $times clk] {
+    set time [sta::time_sta_ui $time]
+    if {$cell eq "eid_tile"} {
+      set time [expr {$time + [dict get $insertion $corner]}]
+    }
+    dict lappend arrivals [list $group $corner] $time
+  }
+}
+foreach pin [all_registers -clock_pins] {
+  set cell [get_cells -of_objects $pin]
+  if {[get_property $cell ref_name] in {eid_tile fakeram7_256x32}
+      || [string match ICG* [get_property $cell ref_name]]} {
+    continue
+  }
+  set group [expr {[regexp {^gen_tile\[[0-9]+\]\.} [get_full_name $cell]] ? "feed flops" : "other flops"}]
+  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+  if {![dict exists $times clk]} {
+    continue
+  }
+  dict for {corner time} [dict get $times clk] {
+    dict lappend arrivals [list $group $corner] [sta::time_sta_ui $time]
+  }
+}
+
+set report [open $report_dir/4_cts.rpt a]
+puts $report "\nclk arrival (ps)"
+puts $report [format "  %-14s %-6s %6s %8s %8s %8s %8s" group corner sinks min mean max spread]
+foreach key [lsort [dict keys $arrivals]] {
+  lassign $key group corner
+  set times [dict get $arrivals $key]
+  set low [tcl::mathfunc::min {*}$times]
+  set high [tcl::mathfunc::max {*}$times]
+  puts $report [format "  %-14s %-6s %6d %8.1f %8.1f %8.1f %8.1f" $group $corner [llength $times] \
+    $low [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] $high [expr {$high - $low}]]
+}
+set hold_buffers [llength [get_cells -quiet hold*]]
+puts $report "hold buffers $hold_buffers"
+close $report

@@ -7,9 +7,10 @@ set sram_channel 16.0
 set core_margin 0.540
 set tile_views build/eid_tile/views
 set macro_lefs [list $sram_lef $tile_views/eid_tile.lef]
-set macro_libs [list \
-  ss $lib_dir/fakeram7_256x32.lib ff $lib_dir/fakeram7_256x32.lib \
-  ss $tile_views/eid_tile_ss.lib ff $tile_views/eid_tile_ff.lib]
+set macro_libs {}
+foreach corner {ss tt ff} {
+  lappend macro_libs $corner $lib_dir/fakeram7_256x32.lib $corner $tile_views/eid_tile_$corner.lib
+}
 set tile_blocked_layers {M2 M3 M4 M5 M6}
 set vertical_pin_layer M5
 set horizontal_pin_layer M4
@@ -45,6 +46,80 @@ set max_chain_length 800
 set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set hold_margin 5
+
+# The net that a leaf comes from through tree buffers only.
+proc clock_source {net} {
+  while {1} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      return [$net getName]
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+}
+
+# Each SRAM gets a clock buffer of its own beside its clock pin, fed in
+# parallel with the leaf buffer of the nearest flops of the same ungated
+# clock. Put on the leaf net itself, its 25 fF pin and the longer wire made
+# it 130 ps late at FF. Clock gates sit on the macro tree and are no leaves.
+proc hang_sram_clocks {sram_clocks} {
+  set block [ord::get_db_block]
+  set leaves {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set clock [$inst findITerm CLK]
+    if {$clock eq "NULL" || [$clock getNet] eq "NULL" || ![$master isSequential]
+        || [string match ICG* [$master getName]]} {
+      continue
+    }
+    set net [$clock getNet]
+    lappend leaves [list [clock_source $net] $net {*}[$inst getLocation]]
+  }
+
+  set index 0
+  foreach {iterm root} $sram_clocks {
+    lassign [$iterm getAvgXY] found x y
+    set best {}
+    set distance 1e18
+    foreach leaf $leaves {
+      lassign $leaf source net leaf_x leaf_y
+      set span [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+      if {$source eq $root && $span < $distance} {
+        set distance $span
+        set best $net
+      }
+    }
+    set sram [[$iterm getInst] getName]
+    if {$best eq ""} {
+      error "no register leaf of $root for $sram"
+    }
+    set leaf_buffer NULL
+    foreach leaf_iterm [$best getITerms] {
+      if {[$leaf_iterm isOutputSignal]} {
+        set leaf_buffer [$leaf_iterm getInst]
+      }
+    }
+    if {$leaf_buffer eq "NULL" || ![string match BUF* [[$leaf_buffer getMaster] getName]]} {
+      error "the leaf [$best getName] of $sram has no buffer driving it"
+    }
+
+    set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] sram_clkbuf_$index]
+    set net [odb::dbNet_create $block sram_clk_$index]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [[$leaf_buffer findITerm A] getNet]
+    [$buffer findITerm Y] connect $net
+    $iterm connect $net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    puts "$sram/clk beside [$leaf_buffer getName], whose flops are [format %.1f [expr {$distance / 1000.0}]] um away"
+    incr index
+  }
+}
 
 # ROUTING
 set signal_layers M2-M7

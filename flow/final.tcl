@@ -3,8 +3,13 @@ set ::clock_tree_built 1
 open_stage $out_dir/5_route.odb
 
 # FILL
-filler_placement {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L
-  DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L}
+# Each gap takes fillers of its neighbours' Vt. Decap cells are left out,
+# since their M1 shapes can break spacing to wires routed before them.
+set fillers {}
+foreach vt {R L SL} {
+  lappend fillers FILLERxp5_ASAP7_75t_$vt FILLER_ASAP7_75t_$vt
+}
+filler_placement $fillers
 global_connect
 check_placement
 
@@ -19,6 +24,9 @@ write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $out_dir/6_final.v
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $out_dir/6_final.spef
+foreach corner [dict keys $corner_tags] {
+  read_spef -corner $corner $out_dir/6_final.spef
+}
 report_stage 6_final
 
 # GDS

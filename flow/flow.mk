@@ -1,16 +1,19 @@
 STAGE = python3 flow/stage.py
 OPENROAD = env QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
 
-# Tile views come from the clock-tree database, or from the placed one
-# (TILE_VIEW_STAGE=place) with the target insertion delay.
-TILE_VIEW_STAGE ?= cts
+# Tile views come from the routed database, from the clock-tree one
+# (TILE_VIEW_STAGE=cts), or from the placed one (TILE_VIEW_STAGE=place) with
+# the target insertion delay.
+TILE_VIEW_STAGE ?= route
 TOP_VIEW_STAGE ?= cts
-stage_db = $(if $(filter cts,$(1)),4_cts,3_place).odb
-view_files = build/$(1)/views/$(1).lef build/$(1)/views/$(1)_ss.lib build/$(1)/views/$(1)_ff.lib
+stage_db = $(if $(filter route,$(1)),5_route,$(if $(filter cts,$(1)),4_cts,3_place)).odb
+view_corners = ss tt ff
+view_files = build/$(1)/views/$(1).lef $(foreach corner,$(view_corners),build/$(1)/views/$(1)_$(corner).lib)
 TILE_VIEWS = $(call view_files,eid_tile)
 
 # Inputs of every physical stage of a level.
 flow_inputs = flow/common.tcl flow/$(1).tcl constraints/$(1).func.sdc
+macro_gds_eid_top = build/eid_tile/6_final.gds
 
 # $(1) target prefix, $(2) level, $(3) extra floorplan inputs, $(4) view stage
 define level_rules
@@ -44,7 +47,7 @@ $(1)-route: $(1)-cts
 	  -- env LEVEL=$(2) $$(OPENROAD) flow/route.tcl
 
 $(1)-final: $(1)-route
-	$$(STAGE) $(2)/final --inputs build/$(2)/5_route.odb $(call flow_inputs,$(2)) flow/final.tcl \
+	$$(STAGE) $(2)/final --inputs build/$(2)/5_route.odb $(call flow_inputs,$(2)) flow/final.tcl $(macro_gds_$(2)) \
 	  --outputs build/$(2)/6_final.odb build/$(2)/6_final.gds build/$(2)/6_final.v build/$(2)/6_final.def \
 	  --log build/$(2)/logs/6_final.log \
 	  -- env LEVEL=$(2) $$(OPENROAD) flow/final.tcl
@@ -53,7 +56,7 @@ $(1)-final: $(1)-route
 $(1)-views: $(1)-$(4)
 	$$(STAGE) $(2)/views --inputs build/$(2)/$(call stage_db,$(4)) $(call flow_inputs,$(2)) flow/views.tcl \
 	  --outputs $(call view_files,$(2)) --log build/$(2)/logs/views.log \
-	  -- sh -c 'for corner in ss ff; do env LEVEL=$(2) DATABASE=build/$(2)/$(call stage_db,$(4)) CORNER=$$$$corner $$(OPENROAD) flow/views.tcl || exit 1; done'
+	  -- sh -c 'for corner in $(view_corners); do env LEVEL=$(2) DATABASE=build/$(2)/$(call stage_db,$(4)) CORNER=$$$$corner $$(OPENROAD) flow/views.tcl || exit 1; done'
 endef
 
 $(eval $(call level_rules,tile,eid_tile,,$(TILE_VIEW_STAGE)))

@@ -7,7 +7,8 @@ file mkdir $view_dir
 # adds the driver's delay to every arc.
 set ::timing_view 1
 set database $::env(DATABASE)
-if {[string match *4_cts* $database]} {
+set stage [file rootname [file tail $database]]
+if {$stage ne "3_place"} {
   set ::clock_tree_built 1
 }
 open_stage $database
@@ -17,7 +18,16 @@ open_stage $database
 if {![info exists ::clock_tree_built]} {
   set_clock_latency $clock_target_latency [get_clocks clk]
 }
-estimate_parasitics -placement
+
+# PARASITICS
+if {$stage in {3_place 4_cts}} {
+  estimate_parasitics -placement
+} else {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $view_dir/${level}_$corner.spef
+  read_spef -corner $corner $view_dir/${level}_$corner.spef
+}
 
 write_timing_model -scene $corner -library_name ${level}_$corner -cell_name $level \
   $view_dir/${level}_$corner.lib
