@@ -100,3 +100,23 @@ view and are estimates.
      - --
      - --
      - ``r08_ci.rst``
+   * - R09
+     - tile
+     - route, GDS, whole signoff run
+     - +154.2 (extracted), +151.9 at sign-off
+     - 0
+     - +1.0, +1.9 at sign-off
+     - 0
+     - 0 (15,518 stock markers)
+     - 3,798
+     - ``r09_tile_route_signoff.rst``
+   * - R10
+     - top
+     - clock tree and route, trials
+     - -3.6 after the tree
+     - --
+     - +3.4 after the tree, -8.8 after global route
+     - 0
+     - stopped
+     - --
+     - ``r10_top_clock_tree_trials.rst``

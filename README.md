@@ -21,7 +21,7 @@ are recorded in [runs/](runs/index.rst).
 
 ## Targets
 
-Figures come from commits up to `b198139` and the runs named in the last
+Figures come from commits up to `f9e5f28` and the runs named in the last
 column, recorded in [runs/](runs/index.rst). Timing before the clock tree
 uses ideal clocks. Figures that rest on the typical-only SRAM model are
 estimates. The design is signed off only by a `SIGNOFF PASS` of the
@@ -29,7 +29,8 @@ estimates. The design is signed off only by a `SIGNOFF PASS` of the
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clock | 941 ps at SS | placement: tile WNS +150.1 ps, top +42.4 ps (estimate); tile clock tree +156.3 ps, hold +9.5 ps at FF | R05, R06 |
+| clock, tile | 941 ps at SS | routed: setup +151.9 ps, hold +1.9 ps over both modes and all corners (sign-off) | R09 |
+| clock, top | 941 ps at SS | placement +42.4 ps (estimate); clock-tree trial -3.6 ps, hold +3.4 ps | R05, R10 |
 | latency at four engines | 52 cycles | 48 cycles | bench `test=workload` |
 | crossing interval | 26.5 cycles at most | 26.0 | bench `test=workload` |
 | window engines | 2 to 4, nearest 24,000 cells a tile | 4 | R01 |
@@ -41,10 +42,11 @@ estimates. The design is signed off only by a `SIGNOFF PASS` of the
 | global-route overflow | none before detailed routing | none at placement, both levels | R05 |
 | mutants | 26 of 30 and 14 of 20 | top 27 and 15, tile 27 and 20 | R07 |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | `signoff run --only coverage` |
-| SLVT share after recovery | 25% at most | not yet (synthesis: tile 15.5%, top 18.8%) | R01 |
-| RVT share after recovery | 35% at least | not yet (synthesis: tile 56.8%, top 62.9%) | R01 |
-| static IR drop | 1% tile, 2% top | not run | |
-| layers | tile M1-M6, top M1-M7, M8-M9 power | set in the flow, not routed yet | |
+| SLVT share | 25% at most | routed tile 9.2%, placed top 12.8%; no recovery yet | R09, `tests/vt_shares.py` |
+| RVT share | 35% at least | routed tile 59.6%, placed top 57.2% | R09, `tests/vt_shares.py` |
+| static IR drop | 1% tile, 2% top | tile 0.25%; top not run | R09 |
+| layers | tile M1-M6, top M1-M7, M8-M9 power | tile routed on M2-M6; top not routed | R09 |
+| DRC, LVS | clean | tile clean; top not run | R09 |
 
 ## Status
 
@@ -56,12 +58,16 @@ Closed:
   three and four engines.
 - Both levels placed at 941 ps with scan flops, clock gates, OCV and
   uncertainty in place.
+- The tile routed and streamed to GDS; a whole `signoff run` of it passed
+  every check but `record` (R09).
 
 Open:
-- Clock trees of the top, routing, GDS and a whole `signoff run` at either
-  level have not been run, so nothing is signed off. Static IR drop, power,
-  DRC, LVS, equivalence, crossings, gate-level simulation and hold at the top
-  are unmeasured.
+- The top's clock tree, routing, GDS and `signoff run` have not been
+  finished (trials in R10), so nothing is signed off. At the top, static IR
+  drop, power, DRC, LVS, equivalence, crossings, gate-level simulation, flat
+  timing and hold are unmeasured.
+- The tile's hold slack at FF is 1.9 ps, less than the margin flat timing may
+  need inside a tile.
 - Leakage recovery and the Vt shares after it; the shares at synthesis are
   already inside the limits.
 - The top is 2.6 times its planned cell count (R01); the tile is under its
