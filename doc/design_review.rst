@@ -99,7 +99,9 @@ run and passed is kept in the README's list of what is open.
        view. The top's tree is balanced to the tiles' internal flops and hangs
        the SRAM clock pins on the register tree. The tile's inputs get a hold
        budget.
-     - The top's clock-tree report and flat timing at SS and FF (not run yet).
+     - The top's clock-tree report and flat timing at SS and FF. A trial of
+       the top's tree (run R10) left only 7 tile input pins under the 5 ps
+       hold margin before repair; flat timing has not run.
    * - R8
      - high
      - The top cannot route east-west over a tile, so all merge wiring runs in
@@ -107,8 +109,8 @@ run and passed is kept in the README's list of what is open.
        next to the centre.
      - Quad merges at the inner pair sites, so the busiest stretch carries
        about 530 nets, in a south band of about 28 um.
-     - The top's global-route congestion at placement, and the floorplan
-       check in CI.
+     - The top's global-route congestion at placement (run R05: no
+       overflow, M4 24%, M6 21%), and the floorplan check in CI.
    * - R9
      - medium
      - The compute-clock configuration writes started at the west end, about
@@ -116,7 +118,8 @@ run and passed is kept in the README's list of what is open.
      - The compute side of configuration and table access sits at the
        centre, and tile threshold writes ride the column bus through the tile
        feed registers.
-     - Placed timing at SS of the configuration and table-access paths.
+     - Placed timing at SS of the configuration and table-access paths (run
+       R05: configuration +118 ps, crossings +783 ps, feeder +307 ps).
    * - R10
      - high
      - A crossing breaks off in column 10 after tiles 0 and 1 have started. The
