@@ -102,7 +102,7 @@ view and are estimates.
      - ``r08_ci.rst``
    * - R09
      - tile
-     - route, GDS, whole signoff run
+     - route, GDS, ``SIGNOFF PASS``
      - +154.2 (extracted), +151.9 at sign-off
      - 0
      - +1.0, +1.9 at sign-off

@@ -65,3 +65,12 @@ router or DRC violations (15,518 markers in 15 rules that stock blocks break
 too are not judged), LVS clean, 90% and 100% of mutants caught, 100% of lines
 and branches covered. The hold margin of 1.9 ps is less than the 10 ps that
 flat timing at the top may need inside a tile.
+
+A second whole run with ``--record`` on the same tile (commit ``ce3cf78``)
+gave::
+
+  SIGNOFF PASS eid_tile: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+
+in about 11 minutes on 6 cores (gate-level simulation 558 s, DRC 578 s and
+mutants 637 s were the longest checks), and wrote its 15 main figures to
+``runs/signoff.csv``.

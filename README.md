@@ -25,7 +25,8 @@ Figures come from commits up to `f9e5f28` and the runs named in the last
 column, recorded in [runs/](runs/index.rst). Timing before the clock tree
 uses ideal clocks. Figures that rest on the typical-only SRAM model are
 estimates. The design is signed off only by a `SIGNOFF PASS` of the
-`signoff` command at both levels, which has not been reached.
+`signoff` command at both levels. The tile has one (R09); the top has not
+been routed, so the design is not signed off.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -58,12 +59,12 @@ Closed:
   three and four engines.
 - Both levels placed at 941 ps with scan flops, clock gates, OCV and
   uncertainty in place.
-- The tile routed and streamed to GDS; a whole `signoff run` of it passed
-  every check but `record` (R09).
+- The tile routed and streamed to GDS, and a whole `signoff run` of it gave
+  `SIGNOFF PASS` with its figures recorded in `runs/signoff.csv` (R09).
 
 Open:
 - The top's clock tree, routing, GDS and `signoff run` have not been
-  finished (trials in R10), so nothing is signed off. At the top, static IR
+  finished (trials in R10), so the design is not signed off. At the top, static IR
   drop, power, DRC, LVS, equivalence, crossings, gate-level simulation, flat
   timing and hold are unmeasured.
 - The tile's hold slack at FF is 1.9 ps, less than the margin flat timing may
