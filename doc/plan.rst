@@ -691,11 +691,16 @@ the global sorter to the south. Data flows north to south.
   centre with the ``cand_*`` pins on the south edge under them.
 * ``scan_in`` at the west edge, ``scan_out`` at the east edge.
 
-The first estimate is a tile of about 4,000 flops and 3,700 um2 of cells,
-which needs about 6,400 um2 at 58%, for example 110 x 58 um. The die is then
-about 960 x 146 um (6.6:1), and the column bus reaches about 610 um. The
-outline is derived again from the first synthesis and becomes a limit at RTL
-freeze.
+The outline is derived from the first synthesis at four engines. A tile has
+3,389 um2 of cells after the scan swap (19,083 cells, 4,831 flops), so 58%
+utilization needs a core of 5,857 um2: 105.30 x 55.62 um, for a die of
+106.38 x 56.70 um (6,032 um2) with the core margin. Eight tiles at a pitch of
+114.43 um leave channels of 8.05 um, and with 6 um at each end the die is
+920.48 um long. Its height is the south band (28.0 um), the tile row
+(56.7 um) and the north band (60.0 um) plus the margins, 145.80 um, so the die
+is 920.48 x 145.80 um (134,207 um2, 6.3:1). The column bus reaches about
+400 um from the SRAM row's centre to the farthest tile feed. The outline
+becomes a limit at RTL freeze.
 
 Power grid
 ----------
