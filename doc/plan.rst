@@ -174,7 +174,10 @@ Tile microarchitecture
   enters a line of 13 registered entries that shifts by ``ENGINES`` every
   cycle. Each new window is compared once with each neighbour already in the
   line (stream distances 1, 11, 12 and 13), and the loser's flag is cleared;
-  a new window's flag starts as its threshold result. Windows that leave the
+  a new window's flag starts as its threshold result. Key ties go to the
+  lower eta, so the comparison against distance 11 is ``>=`` and the others
+  ``>``. A window's last neighbour arrives 13 positions after it (12 for
+  eta 11), so its flag is final when it leaves the line. Windows that leave the
   line with their final flag and are centred on slot 2 or 3 become candidate
   lanes.
 * The best four is a sorted register. Every cycle each valid item, the four

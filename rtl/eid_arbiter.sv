@@ -1,39 +1,4 @@
-// Arbiter of the tile: local maximum against the neighbours, and thresholds.
-//
-// The windows reach the arbiter from the final adder registers of the
-// engines as one stream, ENGINES windows a cycle, in issue order: column by
-// column (slots 1 to 4), eta ascending inside a column. Position in the
-// stream is 12 * column + eta. The group in the final adder registers is the
-// head of a window line (stream index j = 0 .. ENGINES - 1, j = 0 being the
-// newest window), followed by 13 registered entries (j = ENGINES ..
-// ENGINES + 12) that hold the local-maximum key {ET sum, centre ET}, the
-// likelihood sum and a flag of the windows before it. The line shifts by
-// ENGINES every cycle.
-//
-// Relative to a window, its neighbours that came before it are at stream
-// distance 1 (same column, eta - 1), 11 (previous column, eta + 1), 12
-// (previous column, same eta) and 13 (previous column, eta - 1). Each head
-// window is compared with these four, so every neighbour pair is compared
-// exactly once, when the later window of the pair arrives, and the result
-// clears the loser's flag. Ties of the key go to the lower eta, then the
-// lower phi, which makes the comparison against distance 11 a >= and the
-// others a >. The flag of a head window starts as its threshold result (ET
-// sum against the ET threshold, likelihood sum against its centre ring's
-// threshold, of the bank the window carries).
-//
-// A window's last neighbour arrives 13 positions after it (12 for eta 11),
-// so the windows at j = 13 .. 12 + ENGINES, which leave the line at this
-// edge, have their final flag. They are candidate lanes 0 .. ENGINES - 1
-// when they are centred on slot 2 or 3. With the run's last group at the
-// head, the window at j = 12 (slot 3, eta 11) is final too, and goes out on
-// the extra lane ENGINES. The candidate register is loaded at the end of
-// cycle S + i + 3 for issue cycle S + i; the run's last candidates at the
-// end of S + N + 3.
-//
-// Everything the head needs besides the sums (its tags, comparison enables,
-// the selected thresholds, the identity of the candidate lanes) is worked
-// out from the carry-save register's tags and registered beside the final
-// adder registers, so the arbiter cycle starts from registers only.
+// Local maximum against the earlier neighbours, and thresholds, in the tile.
 module eid_arbiter #(
   parameter int ENGINES = eid_pkg::ENGINES,
   localparam int G = 12 / ENGINES,

@@ -1,31 +1,4 @@
-// Best four of the tile: sorted insertion of the candidate lanes, and the
-// tile output register.
-//
-// The best-four register holds the run's best candidates so far, sorted
-// (slot 0 the best) and packed (valid slots first), with zero fields in the
-// slots that are not valid. Each cycle the up to ENGINES + 1 candidates of
-// the arbiter's candidate register are inserted: every valid item (four
-// held, ENGINES + 1 new) gets its rank, the number of valid items that come
-// before it in the sort order (higher ET sum, then lower eta, then lower
-// phi), and slot r of the register takes the item of rank r (one-hot
-// AND-OR, zero when no item has that rank). Items of rank 4 or more drop.
-// Sort keys are distinct within a run, because no two candidates share a
-// centre.
-//
-// The comparisons are made one cycle ahead, so that the insertion cycle has
-// no magnitude comparator: in the cycle before the new items reach the
-// candidate register, their keys (n_*, register outputs in the arbiter) are
-// compared with every item of this cycle, the four held and the ENGINES + 1
-// in the candidate register, which together contain every item the
-// best-four register can hold next cycle, and with each other. The one-hot
-// select that builds each slot of the best-four register is registered too,
-// so a held item's comparisons come out of an AND-OR over the items it
-// could have come from.
-//
-// The run's last candidates are inserted at the end of cycle S + N + 4. The
-// output register takes the best four at the end of S + N + 6, when a token
-// that travelled with the run's last group arrives, and the best-four
-// register is cleared at the same edge for the next run.
+// Sorted best four of the tile and its output register.
 module eid_best_four #(
   parameter int ENGINES = eid_pkg::ENGINES
 ) (

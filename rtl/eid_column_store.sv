@@ -1,9 +1,4 @@
-// Column store of the tile: six slots of 12 towers x 27 bits in flops.
-// Slot k takes col_data at the edge where col_load[k] is high. Each slot is
-// behind its own clock gate, whose enable includes the reset so that a
-// synchronous reset reaches the gated domain; the slots themselves hold pure
-// data that every run writes before it reads it, so they have no reset.
-// col_data goes straight into the slot flops, with no logic in between.
+// Six column slots of 12 towers in gated flops.
 module eid_column_store (
   input  logic clk,
   input  logic rst_n,

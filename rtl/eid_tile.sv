@@ -1,17 +1,4 @@
-// Russellite-EID tile: the hardened partition, placed eight times.
-//
-// Pipeline, for a run started by col_done at the end of cycle S, with
-// N = 48 / ENGINES issue cycles (issue cycle S + i, i = 1 .. N):
-//   col_done register                      end of S
-//   operand (strip) register, slots read   end of S + i      eid_tile_strip
-//   carry-save register                    end of S + i + 1  eid_window_engine
-//   final adder register                   end of S + i + 2  eid_window_engine
-//   candidate register (local maximum and
-//     thresholds)                          end of S + i + 3  eid_arbiter
-//   best-four register                     end of S + i + 4  eid_best_four
-//     (its comparisons are made in the cycle before, beside the candidate
-//     register)
-//   tile output register                   end of S + N + 6  eid_best_four
+// Russellite-EID tile, the hardened partition placed eight times.
 module eid_tile #(
   parameter int ENGINES = eid_pkg::ENGINES
 ) (

@@ -1,12 +1,4 @@
-// Threshold banks of the tile: per bank the ET threshold (15 bits, unsigned)
-// and the likelihood thresholds of rings 0 to 11 (20 bits, signed).
-//
-// The write port is registered first (no logic between the ports and a
-// register), so a write given at the ports in cycle X is in the bank at the
-// end of cycle X + 1. Address 0 is the ET threshold (cfg_data[14:0]),
-// addresses 1 to 12 the likelihood thresholds of rings 0 to 11, and 13 to 15
-// are ignored. Each threshold register is behind its own clock gate, whose
-// enable includes the reset; reset clears both banks.
+// Two banks of ET and ring likelihood thresholds.
 module eid_tile_config (
   input  logic clk,
   input  logic rst_n,

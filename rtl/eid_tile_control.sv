@@ -1,15 +1,4 @@
-// Issue control of the tile.
-//
-// col_done and col_apply are registered first (no logic between the ports
-// and a register), so done_q is high in cycle S + 1. The issue counter
-// (column c = 0..3 for slots 1..4, group g = 0..G-1 of ENGINES consecutive
-// eta rings) rests at (0, 0) when idle, so issue cycle S + 1 + i issues
-// issue index i = c * G + g, for i = 0..N-1, N = 48 / ENGINES, G = N / 4.
-// The tags of the issued group (valid, column, group, threshold bank) travel
-// beside the data through the operand and carry-save registers.
-//
-// The slot-reuse assertion lives here, because the issue counter tells which
-// slots the run in progress still has to read.
+// Issue counter and window tags of the tile.
 module eid_tile_control #(
   parameter int ENGINES = eid_pkg::ENGINES,
   localparam int N = 48 / ENGINES,

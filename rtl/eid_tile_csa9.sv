@@ -1,7 +1,4 @@
-// Carry-save tree of nine W-bit operands into a sum and a carry vector,
-// modulo 2^W: 9 -> 6 -> 4 -> 3 -> 2, four levels of full adders.
-// The caller extends the operands to W bits and chooses W so that the true
-// sum fits, so sum + carry (mod 2^W) is exact.
+// Carry-save tree of nine operands into a sum and a carry.
 module eid_tile_csa9 #(
   parameter int W = 15
 ) (

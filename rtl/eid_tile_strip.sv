@@ -1,12 +1,4 @@
-// Operand select of the window engines, shared by all ENGINES engines.
-//
-// In the issue cycle of column c (slot c + 1) and group g, engine e works on
-// the window centred on slot c + 1, ring g * ENGINES + e. Together the
-// engines read slots c .. c + 2 and rings g * ENGINES - 1 .. g * ENGINES +
-// ENGINES: a strip of 3 columns x (ENGINES + 2) rings, which is selected
-// here (rings first, by group, then columns, by column; both one-hot AND-OR)
-// and registered. Rings past eta 0 and 11 are zero. Each engine takes its
-// 3 x 3 towers from the strip register.
+// Operand strip shared by the window engines.
 module eid_tile_strip #(
   parameter int ENGINES = eid_pkg::ENGINES,
   localparam int G = 12 / ENGINES,

@@ -1,11 +1,4 @@
-// One window engine: the sums of one 3x3 window, in two stages after the
-// operand register (eid_tile_strip):
-//   carry-save register: ET (nine 11-bit unsigned -> 15-bit sum and carry),
-//     likelihood (nine 16-bit signed -> 20-bit sum and carry), centre ET;
-//   final adder register: ET sum (15 bits), likelihood sum (20 bits signed),
-//     centre ET (11 bits).
-// towers[d][r] is column d (west to east) and ring r (centre ring - 1 + r).
-// Pure datapath: no reset, the tags travel in eid_tile_control.
+// Sums of one 3x3 window in two register stages.
 module eid_window_engine (
   input  logic clk,
   input  logic [2:0][2:0][eid_pkg::TOWER_BITS-1:0] towers,

@@ -25,8 +25,9 @@ Figures come from commits up to `f9e5f28` and the runs named in the last
 column, recorded in [runs/](runs/index.rst). Timing before the clock tree
 uses ideal clocks. Figures that rest on the typical-only SRAM model are
 estimates. The design is signed off only by a `SIGNOFF PASS` of the
-`signoff` command at both levels. The tile has one (R09); the top has not
-been routed, so the design is not signed off.
+`signoff` command at both levels. The tile has one, on commit `ce3cf78`
+(R09); later commits changed only comments in its RTL, so the next `make`
+rebuilds it. The top has not been routed, so the design is not signed off.
 
 | target | limit | measured | run |
 |---|---|---|---|
