@@ -120,3 +120,13 @@ view and are estimates.
      - stopped
      - --
      - ``r10_top_clock_tree_trials.rst``
+   * - R11
+     - top
+     - clock tree (make)
+     - +0.4
+     - 0
+     - -1.9 (TNS -3.2)
+     - --
+     - --
+     - 7,893
+     - ``r11_top_clock_tree.rst``

@@ -32,7 +32,7 @@ rebuilds it. The top has not been routed, so the design is not signed off.
 | target | limit | measured | run |
 |---|---|---|---|
 | clock, tile | 941 ps at SS | routed: setup +151.9 ps, hold +1.9 ps over both modes and all corners (sign-off) | R09 |
-| clock, top | 941 ps at SS | placement +42.4 ps (estimate); clock-tree trial -3.6 ps, hold +3.4 ps | R05, R10 |
+| clock, top | 941 ps at SS | placement +42.4 ps; clock tree +0.4 ps, hold -1.9 ps at FF (estimates, not routed) | R05, R11 |
 | latency at four engines | 52 cycles | 48 cycles | bench `test=workload` |
 | crossing interval | 26.5 cycles at most | 26.0 | bench `test=workload` |
 | window engines | 2 to 4, nearest 24,000 cells a tile | 4 | R01 |
@@ -65,7 +65,8 @@ Closed:
 
 Open:
 - The top's clock tree, routing, GDS and `signoff run` have not been
-  finished (trials in R10), so the design is not signed off. At the top, static IR
+  finished (the tree in R11, routing trials in R10), so the design is not
+  signed off. At the top, static IR
   drop, power, DRC, LVS, equivalence, crossings, gate-level simulation, flat
   timing and hold are unmeasured.
 - The tile's hold slack at FF is 1.9 ps, less than the margin flat timing may
