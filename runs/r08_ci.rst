@@ -1,8 +1,8 @@
 R08: CI on a clean clone
 ========================
 
-Commits ``1ed4043`` (first), ``b198139`` (second) and ``2ea9deb`` (third),
-each run as
+Commits ``1ed4043`` (first), ``b198139`` (second), ``2ea9deb`` (third),
+``f9e5f28`` and ``1c0372f`` (fourth and fifth), each run as
 ``bash .ci/run`` in a fresh clone with an empty HOME and ``CI=true``.
 
 The first run ended ``ci: 7 passed, 4 failed``. The tile's bench did not build
@@ -45,3 +45,6 @@ It took 22 minutes in all and closed with ``ci: 11 passed, 0 failed``.
 
 The third run added the coverage of both levels (58 s and 52 s) and closed
 with ``ci: 13 passed, 0 failed`` after 19 minutes.
+
+The fourth and fifth runs, after the routing flow and the tile RTL's comment
+change, also closed with ``ci: 13 passed, 0 failed``, in 20 and 21 minutes.

@@ -88,8 +88,8 @@ Open:
 Tools: the `signoff` command (the project's sign-off), Yosys with
 `read_slang`, OpenROAD, OpenSTA, Verilator, Icarus Verilog, Python 3 and GNU
 make, with the ASAP7 platform under `$FLOW_HOME`. Results go to `build/`.
-The test command, which CI runs, is `make ci`. On commit `2ea9deb` it took
-19 minutes on 15 cores and closed with `ci: 13 passed, 0 failed` (R08).
+The test command, which CI runs, is `make ci`. On commit `1c0372f` it took
+21 minutes on 15 cores and closed with `ci: 13 passed, 0 failed` (R08).
 
 | command | what it does |
 |---|---|
