@@ -122,11 +122,11 @@ view and are estimates.
      - ``r10_top_clock_tree_trials.rst``
    * - R11
      - top
-     - clock tree (make)
+     - clock tree, global route (make)
      - +0.4
      - 0
-     - -1.9 (TNS -3.2)
-     - --
+     - -1.9 after the tree, -63.0 after global route
+     - 0
      - --
      - 7,893
      - ``r11_top_clock_tree.rst``

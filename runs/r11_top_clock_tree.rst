@@ -65,3 +65,17 @@ configuration path's 38.4 ps). Tiles sit about 45 ps before the top's flops.
 Setup is met with 0.4 ps to spare, and hold misses by 1.9 ps at FF on a few
 endpoints after 4,022 hold buffers; both are left to the repair after global
 routing. Whether this holds after routing and extraction is not known yet.
+
+The same run went on to the route stage. Global routing had no overflow
+(1,140,438 um of wire). Repair after it brought setup back to +0.4 ps, but
+hold repair stopped short::
+
+  0 |  0 |  0 | 0 | +0.0% | -83.368 | -40751.449 | gen_tile[3].u_tile/cfg_addr[3]
+  final |  0 | 18 | 0 | +0.6% | -63.011 | -545.408 | gen_tile[2].u_tile/scan_in[1]
+  [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+
+The worst hold endpoints left are the scan links between neighbouring tiles,
+where one tile's last chain flop drives the next tile's scan input across an
+8 um channel with nothing in between. Detailed routing had 14,222 violations
+at 40% of its first pass after 13 minutes when the session ended, so the top
+has no routed database yet.

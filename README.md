@@ -71,6 +71,9 @@ Open:
   timing and hold are unmeasured.
 - The tile's hold slack at FF is 1.9 ps, less than the margin flat timing may
   need inside a tile.
+- At the top, hold after global routing is -63 ps at FF, worst on the scan
+  links between neighbouring tiles, which need hold buffers in the channels
+  (R11).
 - Leakage recovery and the Vt shares after it; the shares at synthesis are
   already inside the limits.
 - The top is 2.6 times its planned cell count (R01); the tile is under its
