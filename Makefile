@@ -9,7 +9,7 @@ LEVELS := eid_tile eid_top
 
 include flow/flow.mk
 
-.PHONY: all bench engines mutants early ci signoff lock check-scan check-reset check-vt
+.PHONY: all bench engines mutants early ci signoff lock check-scan check-reset check-vt check-flat
 
 all: place
 
@@ -50,6 +50,14 @@ check-vt: tile-final top-final
 	tests/vt_shares.py eid_tile build/eid_tile/6_final.odb
 	tests/vt_shares.py eid_top build/eid_top/6_final.odb
 
+# Both levels' final netlists, each tile copy with its own parasitics.
+check-flat: tile-final top-final
+	status=0; \
+	tests/flat_timing.sh eid_tile build/eid_tile/6_final.v build/eid_tile/6_final.spef || status=1; \
+	tests/flat_timing.sh eid_top build/eid_top/6_final.v build/eid_top/6_final.spef \
+	  build/eid_tile/6_final.v build/eid_tile/6_final.spef || status=1; \
+	exit $$status
+
 # SIGN-OFF
 # Each step runs even when an earlier one fails, and make fails at the end.
 signoff: tile-final tile-views top-final
@@ -59,4 +67,5 @@ signoff: tile-final tile-views top-final
 	$(MAKE) check-scan || status=1; \
 	$(MAKE) check-reset || status=1; \
 	$(MAKE) check-vt || status=1; \
+	$(MAKE) check-flat || status=1; \
 	exit $$status

@@ -9,12 +9,19 @@ set_wire_rc -clock -layer M5
 # The SRAM clock pins leave the tree builder, which would put them on a
 # macro tree of their own, and the level's hang_sram_clocks puts them on the
 # register tree afterwards, so that they are balanced with the ring slices.
+# The tiles' clock pins leave it as well, for the level's own tile tree.
 set block [ord::get_db_block]
 set sram_clocks {}
+set tile_clocks {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "fakeram7_256x32"} {
+  set master [[$inst getMaster] getName]
+  if {$master eq "fakeram7_256x32"} {
     set iterm [$inst findITerm clk]
     lappend sram_clocks $iterm [[$iterm getNet] getName]
+    $iterm disconnect
+  } elseif {$master eq "eid_tile"} {
+    set iterm [$inst findITerm clk]
+    lappend tile_clocks $iterm [[$iterm getNet] getName]
     $iterm disconnect
   }
 }
@@ -25,11 +32,18 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
 if {[llength $sram_clocks] > 0} {
   hang_sram_clocks $sram_clocks
 }
+if {[llength $tile_clocks] > 0} {
+  source flow/tile_clock_tree.tcl
+  build_tile_clock_tree $tile_clocks
+}
 
 set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
 read_constraints constraints/$level.func.sdc
 estimate_parasitics -placement
+if {[llength $tile_clocks] > 0} {
+  balance_tile_clocks
+}
 detailed_placement
 
 # TIMING REPAIR

@@ -17,7 +17,7 @@ macro_gds_eid_top = build/eid_tile/6_final.gds
 
 # $(1) target prefix, $(2) level, $(3) extra floorplan inputs, $(4) view stage
 define level_rules
-.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-cts $(1)-route $(1)-final $(1)-views
+.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-cts $(1)-groute $(1)-route $(1)-final $(1)-views
 
 $(1)-synth:
 	$$(STAGE) $(2)/synth --inputs 'rtl/*.sv' flow/synth.tcl \
@@ -37,14 +37,19 @@ $(1)-place: $(1)-floorplan
 	  -- env LEVEL=$(2) $$(OPENROAD) flow/place.tcl
 
 $(1)-cts: $(1)-place
-	$$(STAGE) $(2)/cts --inputs build/$(2)/3_place.odb $(call flow_inputs,$(2)) flow/cts.tcl \
+	$$(STAGE) $(2)/cts --inputs build/$(2)/3_place.odb $(call flow_inputs,$(2)) flow/cts.tcl flow/tile_clock_tree.tcl \
 	  --outputs build/$(2)/4_cts.odb --log build/$(2)/logs/4_cts.log \
 	  -- env LEVEL=$(2) $$(OPENROAD) flow/cts.tcl
 
-$(1)-route: $(1)-cts
-	$$(STAGE) $(2)/route --inputs build/$(2)/4_cts.odb $(call flow_inputs,$(2)) flow/route.tcl \
+$(1)-groute: $(1)-cts
+	$$(STAGE) $(2)/groute --inputs build/$(2)/4_cts.odb $(call flow_inputs,$(2)) flow/groute.tcl \
+	  --outputs build/$(2)/5_1_grt.odb --log build/$(2)/logs/5_1_grt.log \
+	  -- env LEVEL=$(2) $$(OPENROAD) flow/groute.tcl
+
+$(1)-route: $(1)-groute
+	$$(STAGE) $(2)/route --inputs build/$(2)/5_1_grt.odb $(call flow_inputs,$(2)) flow/droute.tcl \
 	  --outputs build/$(2)/5_route.odb --log build/$(2)/logs/5_route.log \
-	  -- env LEVEL=$(2) $$(OPENROAD) flow/route.tcl
+	  -- env LEVEL=$(2) $$(OPENROAD) flow/droute.tcl
 
 $(1)-final: $(1)-route
 	$$(STAGE) $(2)/final --inputs build/$(2)/5_route.odb $(call flow_inputs,$(2)) flow/final.tcl $(macro_gds_$(2)) \

@@ -1,4 +1,4 @@
-include = "signoff/eid_top.limits.toml"
+include = ["signoff/eid_top.limits.toml", "signoff/eid_top.power.toml"]
 design = "designs/eid_top.json"
 
 [files]
@@ -34,3 +34,38 @@ scheme = "reset"
 from = ["rst_n", "presetn"]
 modes = ["func"]
 reason = "each raw reset reaches only its own two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["cfg_req", "tbl_req"]
+reason = "request levels of the configuration and table handshakes, each through its own two-flop synchronizer in clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["cfg_ack", "tbl_ack", "cfg_loaded"]
+reason = "acknowledge levels of both handshakes and the set-needed level (the inverse of cfg_loaded), each through its own two-flop synchronizer in pclk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["compute_rst_n", "prst_sync_n"]
+reason = "each domain's synchronized reset reaches the other domain as a level through a two-flop synchronizer, where the handshake logic reads it"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_slave.g_drop_sync[*].u_sync.async_in"]
+reason = "the sequencer's Gray-coded drop count, one two-flop synchronizer a bit in pclk (the netlist names each register after its synchronizer's input)"
+
+[[crossing]]
+scheme = "qualified"
+from = ["cfg_set"]
+reason = "committed set, held while cfg_req is high and loaded into the staging register by a clock gate that opens when the synchronized request rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["tbl_tag", "tbl_write", "tbl_ring", "tbl_addr", "tbl_wdata"]
+reason = "table request word and tag, held while tbl_req is high and captured by a clock gate and an enable that open when the synchronized request rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["tbl_ack_tag", "tbl_rdata"]
+reason = "acknowledge tag and read word, held while tbl_ack is high. The tag is compared only while the synchronized acknowledge is high, and the read word loads through a clock gate that follows it"
