@@ -723,6 +723,14 @@ view. The top's tree is balanced to the tiles' internal flops, not to their
 flops rather than put on a separate macro tree. Flat timing of the top with
 all tiles is the check.
 
+The tree builder's own macro tree for the tiles was routed across the tile
+row and skewed neighbouring tiles by 160 ps. The tiles' clock pins therefore
+get a binary tree of their own in the north band, with equal lengths on
+both sides of every branch and repeaters at most 60 um apart. It is
+balanced against the register tree by delay buffers at the root of the
+earlier of the two, counting a tile's flops from its clock pin plus the mean
+insertion delay of its SS view.
+
 Timing budgets
 --------------
 
@@ -748,3 +756,12 @@ leakage recovery swaps cells towards RVT by slack, keeping setup and hold at
 SS and FF. At every level SLVT must end at most 25% and RVT at least 35% of
 the cells, counted by our own script. Leakage at TT is recorded before and
 after.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``1c0372f``, the last one that changed a file
+under ``rtl/``. Every later RTL change needs a reason from a report, a review
+finding or a failing test, given in its commit message and in the run
+record that asked for it.
+

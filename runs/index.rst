@@ -130,3 +130,13 @@ view and are estimates.
      - --
      - 7,893
      - ``r11_top_clock_tree.rst``
+   * - R12
+     - top
+     - clock tree with its own tile tree, global route
+     - -1.5 after the tree, +0.6 after global route
+     - 0
+     - +4.8 after the tree, +4.2 after global route
+     - 0
+     - --
+     - 7,798 after the tree, 7,853 after global route
+     - ``r12_top_tile_clock_tree.rst``
