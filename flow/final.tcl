@@ -1,6 +1,6 @@
 source flow/common.tcl
 set ::clock_tree_built 1
-open_stage $out_dir/5_route.odb
+open_stage $::env(DATABASE)
 
 # FILL
 # Each gap takes fillers of its neighbours' Vt. Decap cells are left out,

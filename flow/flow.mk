@@ -11,13 +11,19 @@ view_corners = ss tt ff
 view_files = build/$(1)/views/$(1).lef $(foreach corner,$(view_corners),build/$(1)/views/$(1)_$(corner).lib)
 TILE_VIEWS = $(call view_files,eid_tile)
 
+# A level's final stage starts from its routed database, or from the ECO
+# round on extracted wires (final_from = eco).
+final_from_eid_tile = route
+final_from_eid_top = route
+final_db = $(if $(filter eco,$(final_from_$(1))),5_2_eco,5_route).odb
+
 # Inputs of every physical stage of a level.
 flow_inputs = flow/common.tcl flow/$(1).tcl constraints/$(1).func.sdc
 macro_gds_eid_top = build/eid_tile/6_final.gds
 
 # $(1) target prefix, $(2) level, $(3) extra floorplan inputs, $(4) view stage
 define level_rules
-.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-cts $(1)-groute $(1)-route $(1)-final $(1)-views
+.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-cts $(1)-groute $(1)-route $(1)-eco $(1)-final $(1)-views
 
 $(1)-synth:
 	$$(STAGE) $(2)/synth --inputs 'rtl/*.sv' flow/synth.tcl \
@@ -51,11 +57,16 @@ $(1)-route: $(1)-groute
 	  --outputs build/$(2)/5_route.odb --log build/$(2)/logs/5_route.log \
 	  -- env LEVEL=$(2) $$(OPENROAD) flow/droute.tcl
 
-$(1)-final: $(1)-route
-	$$(STAGE) $(2)/final --inputs build/$(2)/5_route.odb $(call flow_inputs,$(2)) flow/final.tcl $(macro_gds_$(2)) \
+$(1)-eco: $(1)-route
+	$$(STAGE) $(2)/eco --inputs build/$(2)/5_route.odb $(call flow_inputs,$(2)) flow/eco.tcl flow/tile_clock_tree.tcl \
+	  --outputs build/$(2)/5_2_eco.odb --log build/$(2)/logs/5_2_eco.log \
+	  -- env LEVEL=$(2) $$(OPENROAD) flow/eco.tcl
+
+$(1)-final: $(1)-$(final_from_$(2))
+	$$(STAGE) $(2)/final --inputs build/$(2)/$(call final_db,$(2)) $(call flow_inputs,$(2)) flow/final.tcl $(macro_gds_$(2)) \
 	  --outputs build/$(2)/6_final.odb build/$(2)/6_final.gds build/$(2)/6_final.v build/$(2)/6_final.def \
 	  --log build/$(2)/logs/6_final.log \
-	  -- env LEVEL=$(2) $$(OPENROAD) flow/final.tcl
+	  -- env LEVEL=$(2) DATABASE=build/$(2)/$(call final_db,$(2)) $$(OPENROAD) flow/final.tcl
 
 # Each corner is written in a session of its own.
 $(1)-views: $(1)-$(4)
@@ -87,3 +98,9 @@ check-floorplan:
 	env LEVEL=eid_top DATABASE=build/eid_top/3_place.odb $(OPENROAD) tests/check_floorplan.tcl
 
 place: tile-place top-place
+
+# Pictures of the final layouts, for doc/images.
+.PHONY: images
+images: tile-final top-final
+	env LEVEL=eid_tile $(OPENROAD) flow/images.tcl
+	env LEVEL=eid_top $(OPENROAD) flow/images.tcl
