@@ -1,5 +1,6 @@
 include = ["signoff/eid_top.limits.toml", "signoff/eid_top.power.toml"]
 design = "designs/eid_top.json"
+patience = 4
 
 [files]
 synth = "build/eid_top/1_synth.v"
