@@ -68,4 +68,5 @@ signoff: tile-final tile-views top-final
 	$(MAKE) check-reset || status=1; \
 	$(MAKE) check-vt || status=1; \
 	$(MAKE) check-flat || status=1; \
+	$(MAKE) check-floorplan || status=1; \
 	exit $$status

@@ -9,5 +9,5 @@ save_image -resolution [expr {$die_width / 1000}] $report_dir/6_final.png
 if {$die_width > 300} {
   set centre [expr {$die_width / 2}]
   save_image -area [list [expr {$centre - 100}] 0 [expr {$centre + 100}] $die_height] \
-    -resolution 0.1 $report_dir/6_final_centre.png
+    -resolution 0.2 $report_dir/6_final_centre.png
 }

@@ -140,3 +140,13 @@ view and are estimates.
      - --
      - 7,798 after the tree, 7,853 after global route
      - ``r12_top_tile_clock_tree.rst``
+   * - R13
+     - top
+     - route, GDS, whole ``signoff run`` (``SIGNOFF FAIL``)
+     - -55.7 at sign-off
+     - -340.1
+     - -37.0 at sign-off
+     - 0
+     - 0 (router and deck)
+     - 7,853
+     - ``r13_top_route_signoff.rst``

@@ -70,3 +70,8 @@ reason = "table request word and tag, held while tbl_req is high and captured by
 scheme = "qualified"
 from = ["tbl_ack_tag", "tbl_rdata"]
 reason = "acknowledge tag and read word, held while tbl_ack is high. The tag is compared only while the synchronized acknowledge is high, and the read word loads through a clock gate that follows it"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "registers are 32-bit words at word-aligned byte addresses, so the two low address bits select nothing"
