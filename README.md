@@ -108,8 +108,10 @@ Open (each sign-off miss stands in `signoff/pending` with its figure):
 Tools: the `signoff` command (the project's sign-off), Yosys with
 `read_slang`, OpenROAD, OpenSTA, Verilator, Icarus Verilog, Python 3 and GNU
 make, with the ASAP7 platform under `$FLOW_HOME`. Results go to `build/`.
-The test command, which CI runs, is `make ci`. On commit `1c0372f` it took
-21 minutes on 15 cores and closed with `ci: 13 passed, 0 failed` (R08).
+The test command, which CI runs, is `make ci`. On a clean clone of commit
+`9afd457` with an empty home folder it took about 24 minutes on 15 cores,
+beside a routing run, and closed with `ci: 13 passed, 0 failed` (R08 has
+the first such run).
 
 | command | what it does |
 |---|---|
