@@ -14,7 +14,7 @@ TILE_VIEWS = $(call view_files,eid_tile)
 # A level's final stage starts from its routed database, or from the ECO
 # round on extracted wires (final_from = eco).
 final_from_eid_tile = route
-final_from_eid_top = route
+final_from_eid_top = eco
 final_db = $(if $(filter eco,$(final_from_$(1))),5_2_eco,5_route).odb
 
 # Inputs of every physical stage of a level.

@@ -34,8 +34,21 @@ register tree's root (662.1 against 662.8 ps), after which repair found 42
 setup and 249 hold misses and fixed them with 8 resized cells and 340 hold
 buffers. Its first detailed route, which kept the untouched wires, had
 1,312,382 violations at 30% of its first pass and was stopped. The stage now
-routes every signal net again along the incremental guides; that run had
-not finished when this record was written.
+routes every signal net again along the incremental guides. Through
+``make top-eco`` on commit ``c4657e5`` that took 75 minutes on eight threads
+and ended with no violation, and the stage's own report on the extracted
+wires reads::
+
+  setup ss: WNS -8.8 ps, TNS -23.6 ps
+  hold ff: WNS -4.0 ps, TNS -32.3 ps
+  standard cells 57126 (12601 buffers), 7878.7 um2
+
+  tile_outputs    7.8  gen_tile[2].u_tile/cand_eta[6] -> gen_pair[1].u_merge_pair.u_merge.west_select[2]$_DFF_P_/D
+  merge          25.7  gen_quad[1].u_merge_quad.west_wins[13]$_DFF_P_/QN -> gen_quad[1].u_merge_quad.merged[343]$_DFF_P_/D
+
+These are the flow's figures, not sign-off's. From commit ``ab37450`` on,
+the top's final stage starts from the ECO database. The sign-off figures
+below are from the database before the ECO.
 
 Sign-off of the top (``build/signoff/eid_top/report.json``)
 -----------------------------------------------------------
