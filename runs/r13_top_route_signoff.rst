@@ -46,7 +46,7 @@ wires reads::
   tile_outputs    7.8  gen_tile[2].u_tile/cand_eta[6] -> gen_pair[1].u_merge_pair.u_merge.west_select[2]$_DFF_P_/D
   merge          25.7  gen_quad[1].u_merge_quad.west_wins[13]$_DFF_P_/QN -> gen_quad[1].u_merge_quad.merged[343]$_DFF_P_/D
 
-These are the flow's figures, not sign-off's. From commit ``ab37450`` on,
+These are the flow's figures, not sign-off's. From the commit after ``ab37450``,
 the top's final stage starts from the ECO database. The sign-off figures
 below are from the database before the ECO.
 
@@ -160,3 +160,40 @@ The worst hold paths cross a tile's edge (feed register to the tile's slot
 registers). Inside a tile the worst hold is +6.0 ps at FF, inside the top
 -12.6 ps. Flat timing counts every capturing flop inside a tile, so its
 counts are larger than sign-off's, which stops at the tile's pins.
+
+After the ECO stage
+-------------------
+
+The own checks were run again on the final netlist from the ECO database:
+reset simulation 27 passed, 0 failed; Vt shares SLVT 11.8%, RVT 58.6%;
+flat timing 5 passed, 3 failed. The scan shift was not repeated.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner, mode
+     - setup WNS (ps)
+     - hold WNS (ps)
+     - hold TNS (ps)
+   * - SS, func
+     - -10.0
+     - +6.7
+     - 0
+   * - SS, shift
+     - +664.0
+     - +6.7
+     - 0
+   * - FF, func
+     - +212.5
+     - -10.1
+     - -1,186
+   * - FF, shift
+     - +1,157.1
+     - -10.1
+     - -1,186
+
+The setup miss is the port path from ``col_valid`` to a ring slice's
+ingress clock gate. Flat timing counts port budgets from the mean arrival
+over every register, tiles included, so it reads port paths about 15 ps
+differently from sign-off. The hold misses are feed registers into tile 3's
+slot registers (422 endpoints). Inside a tile the worst hold is +6.0 ps.

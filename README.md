@@ -34,7 +34,7 @@ off.
 |---|---|---|---|
 | clock, tile | 941 ps at SS | setup +151.9 ps, hold +1.9 ps over both modes and all corners (sign-off) | R09, R13 |
 | clock, top | 941 ps at SS | setup -55.7 ps at SS, hold -37.0 ps at FF (sign-off); after the ECO stage -8.8 ps and -4.0 ps (flow report) | R13 |
-| flat timing, top with eight tiles | no negative slack | setup -63.1 ps at SS, hold -49.1 ps at SS and -44.7 ps at FF (`make check-flat`) | R13 |
+| flat timing, top with eight tiles | no negative slack | before the ECO stage setup -63.1 ps at SS, hold -44.7 ps at FF; after it -10.0 ps and -10.1 ps (`make check-flat`) | R13 |
 | latency at four engines | 52 cycles | 48 cycles | bench `test=workload` |
 | crossing interval | 26.5 cycles at most | 26.0 | bench `test=workload` |
 | window engines | 2 to 4, nearest 24,000 cells a tile | 4 | R01 |
@@ -46,8 +46,8 @@ off.
 | global-route overflow | none before detailed routing | none at either level | R09, R12 |
 | mutants | 26 of 30 and 14 of 20 | top 27 and 15, tile 27 and 20 | R07, R13 |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | R13 |
-| SLVT share | 25% at most | tile 9.2%, top 11.9%; no recovery yet | R13, `make check-vt` |
-| RVT share | 35% at least | tile 59.6%, top 58.3% | R13, `make check-vt` |
+| SLVT share | 25% at most | tile 9.2%, top 11.8% after the ECO stage; no recovery yet | R13, `make check-vt` |
+| RVT share | 35% at least | tile 59.6%, top 58.6% after the ECO stage | R13, `make check-vt` |
 | static IR drop | 1% tile, 2% top | tile 0.25%; top VDD passes, VSS 2.43% | R09, R13 |
 | layers | tile M1-M6, top M1-M7, M8-M9 power | tile routed on M2-M6, top on M2-M7 | R09, R13 |
 | DRC, LVS | clean | clean at both levels | R09, R13 |
@@ -91,7 +91,8 @@ Open (each sign-off miss stands in `signoff/pending` with its figure):
   The fix waits for the next tile build, since it renames the tile's netlist.
 - The top's figures are not yet in `runs/signoff.csv` (sign-off's record
   check).
-- Flat timing of the top misses by the same clock imbalance; inside a tile
+- Flat timing of the top after the ECO stage misses setup by 10.0 ps on a
+  port path and hold by 10.1 ps on feed registers into tile 3; inside a tile
   the worst hold is +6.0 ps at FF.
 - Leakage recovery, with TT leakage before and after, has not been run.
 - `make signoff` has not been run from a clean checkout: the figures come from
