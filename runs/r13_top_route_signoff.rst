@@ -197,3 +197,17 @@ ingress clock gate. Flat timing counts port budgets from the mean arrival
 over every register, tiles included, so it reads port paths about 15 ps
 differently from sign-off. The hold misses are feed registers into tile 3's
 slot registers (422 endpoints). Inside a tile the worst hold is +6.0 ps.
+
+A ``signoff run --only timing`` on the ECO database (commit ``c9bce61``,
+``build/signoff_eco``) read, where its slack and electrical checks had
+finished when this record was written::
+
+  OPEN  slack        33 of 36 items passed
+        fail setup/func/SS: -0.00877 ns, u_sequencer.start_q$_SDFF_PN0_/QN to gen_ring[9].u_ring_slice.u_sram.u_ram/addr_in[2]; 7 of 18681 endpoints miss
+        fail hold/func/FF: -0.004029 ns, gen_ring[10].u_ring_slice.gen_ratio[10].base[12]$_DFF_P_/QN to gen_ring[10].u_ring_slice.u_sram.u_ram/addr_in[7]; 29 of 18664 endpoints miss
+  OPEN  electrical   7 of 13 items passed
+        fail slew/func/SS: 152 pins over; worst _76403_/A 0.3846 ns (at most 0.32)
+
+The remaining misses are SRAM address paths, whose view is typical only,
+so these figures are estimates. The slew misses were not touched by the ECO
+stage, which runs no design repair.

@@ -33,7 +33,7 @@ off.
 | target | limit | measured | run |
 |---|---|---|---|
 | clock, tile | 941 ps at SS | setup +151.9 ps, hold +1.9 ps over both modes and all corners (sign-off) | R09, R13 |
-| clock, top | 941 ps at SS | setup -55.7 ps at SS, hold -37.0 ps at FF (sign-off); after the ECO stage -8.8 ps and -4.0 ps (flow report) | R13 |
+| clock, top | 941 ps at SS | setup -55.7 ps at SS, hold -37.0 ps at FF (whole sign-off run); after the ECO stage -8.8 ps (7 endpoints) and -4.0 ps (29 endpoints), SRAM address paths (`signoff run --only timing`, estimates) | R13 |
 | flat timing, top with eight tiles | no negative slack | before the ECO stage setup -63.1 ps at SS, hold -44.7 ps at FF; after it -10.0 ps and -10.1 ps (`make check-flat`) | R13 |
 | latency at four engines | 52 cycles | 48 cycles | bench `test=workload` |
 | crossing interval | 26.5 cycles at most | 26.0 | bench `test=workload` |
@@ -82,9 +82,11 @@ Open (each sign-off miss stands in `signoff/pending` with its figure):
 - Top timing: setup -55.7 ps and hold -37.0 ps, and slew over 320 ps on
   160 pins (sign-off, R13). Routed, the tile tree arrives 64 ps after the
   register tree. The ECO stage (`make top-eco`) rebalances and repairs on
-  extracted wires, and its own report reads setup -8.8 ps and hold -4.0 ps
-  (flow figures, R13). The final stage now starts from the ECO database,
-  which has not had a whole `signoff run` yet.
+  extracted wires. On its database `signoff run --only timing` reads setup
+  -8.8 ps at SS on 7 endpoints and hold -4.0 ps at FF on 29, all SRAM
+  address paths, and still 152 pins over the slew limit (R13). The final
+  stage now starts from the ECO database, which has not had a whole
+  `signoff run` yet.
 - Top IR drop on VSS, 2.43% at the SRAM of ring 6 against 2%.
 - Top gate-level simulation from a random start: the tile's slot-reuse
   assertion is armed by a one-cycle reset from random feed registers (R13).
