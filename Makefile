@@ -9,7 +9,8 @@ LEVELS := eid_tile eid_top
 
 include flow/flow.mk
 
-.PHONY: all bench engines mutants early ci signoff lock check-scan check-reset check-vt check-flat
+.PHONY: all bench engines mutants early ci signoff signoff-eid_tile signoff-eid_top own-checks lock \
+  check-scan check-reset check-vt check-flat
 
 all: place
 
@@ -59,14 +60,31 @@ check-flat: tile-final top-final
 	exit $$status
 
 # SIGN-OFF
-# Each step runs even when an earlier one fails, and make fails at the end.
-signoff: tile-final tile-views top-final
-	status=0; \
-	$(SIGNOFF) run signoff/eid_tile.toml || status=1; \
-	$(SIGNOFF) run signoff/eid_top.toml || status=1; \
-	$(MAKE) check-scan || status=1; \
-	$(MAKE) check-reset || status=1; \
-	$(MAKE) check-vt || status=1; \
-	$(MAKE) check-flat || status=1; \
-	$(MAKE) check-floorplan || status=1; \
+# The tile's sign-off runs beside the top's flow, and the own checks beside
+# the top's sign-off. Each writes its exit status, so every step runs even
+# when an earlier one fails, and make fails at the end. SIGNOFF_FLAGS takes
+# --record, which renews runs/signoff.csv.
+SIGNOFF_FLAGS ?=
+OWN_CHECKS := check-scan check-reset check-vt check-flat check-floorplan
+
+signoff:
+	rm -f build/status.*
+	$(MAKE) -j3 signoff-eid_tile signoff-eid_top own-checks
+	@status=0; \
+	for step in signoff-eid_tile signoff-eid_top $(OWN_CHECKS); do \
+	  code=$$(cat build/status.$$step 2>/dev/null || echo missing); \
+	  echo "$$step: exit $$code"; \
+	  [ "$$code" = 0 ] || status=1; \
+	done; \
 	exit $$status
+
+signoff-eid_tile: tile-final tile-views
+	$(SIGNOFF) run signoff/eid_tile.toml $(SIGNOFF_FLAGS); echo $$? > build/status.$@
+
+signoff-eid_top: top-final
+	$(SIGNOFF) run signoff/eid_top.toml $(SIGNOFF_FLAGS); echo $$? > build/status.$@
+
+own-checks: tile-final top-final
+	for step in $(OWN_CHECKS); do \
+	  $(MAKE) $$step; echo $$? > build/status.$$step; \
+	done

@@ -765,3 +765,12 @@ under ``rtl/``. Every later RTL change needs a reason from a report, a review
 finding or a failing test, given in its commit message and in the run
 record that asked for it.
 
+Changes after the freeze:
+
+- ``eid_tile_control``: the slot-reuse assertion arms after ``rst_n`` has been
+  low for eight cycles, not one. Reason: a failing test, the top's gate-level
+  simulation from a random start (run R13, signoff/pending row
+  ``eid_top:gatesim``), in which the feed registers dropped a tile's
+  ``rst_n`` for one cycle before the top was reset. The history register and
+  flag drive nothing but the assertion, and synthesis removes them.
+

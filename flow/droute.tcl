@@ -2,10 +2,9 @@ source flow/common.tcl
 set ::clock_tree_built 1
 open_stage $out_dir/5_1_grt.odb
 
-# The top's detailed route, the longest stage, runs on eight threads.
-if {$level eq "eid_top"} {
-  set_thread_count 8
-}
+# Detailed route, the longest stage, runs alone: on eight threads for the
+# tile and twelve for the top.
+set_thread_count [expr {$level eq "eid_top" ? 12 : 8}]
 
 # DETAILED ROUTE
 detailed_route -output_drc $report_dir/5_route_drc.rpt -droute_end_iter 64 -verbose 1

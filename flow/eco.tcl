@@ -2,9 +2,9 @@ source flow/common.tcl
 set ::clock_tree_built 1
 open_stage $out_dir/5_route.odb
 
-# The top's detailed route runs on eight threads.
+# The top's detailed route runs on twelve threads.
 if {$level eq "eid_top"} {
-  set_thread_count 8
+  set_thread_count 12
 }
 
 # PARASITICS
@@ -78,9 +78,17 @@ if {[$block findInst tile_clk] ne "NULL"} {
   rebalance_tile_clocks
 }
 
+# DESIGN REPAIR
+# On extracted wires one net of 111 loads slewed to 385 ps against the limit
+# of 320 (timing-only sign-off run on the ECO database, commit c9bce61), so
+# the stage repairs slew and load, with a margin for the new buffers' wires.
+repair_design -slew_margin 10 -cap_margin 10
+
 # TIMING REPAIR
-repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin
+# The SRAM address paths missed by 8.8 ps of setup and 4.0 ps of hold after
+# the first round, which had no margins: this one takes 5 ps on each.
+repair_timing -setup -setup_margin 5 -repair_tns 100
+repair_timing -hold -hold_margin [expr {$hold_margin + 5}]
 detailed_placement
 check_placement
 

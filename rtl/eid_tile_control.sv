@@ -126,11 +126,16 @@ module eid_tile_control #(
   end
 
   // The issue counter means nothing before the first reset, so the check
-  // waits for one. The flag has no load outside the assertion.
+  // waits for rst_n held low for eight cycles. From a random start the feed
+  // registers can drop rst_n for a cycle or two before the top is reset,
+  // which is no reset. The history and flag have no load outside the
+  // assertion, so synthesis removes them.
+  logic [7:0] low_history = '0;
   logic reset_seen = 1'b0;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    low_history <= {low_history[6:0], !rst_n};
+    if (&low_history) begin
       reset_seen <= 1'b1;
     end
   end

@@ -123,7 +123,7 @@ the first such run).
 | `make place` | synthesis to placement of the tile, its views, then the top |
 | `make bench` | `signoff run --only lock,design,bench` for both levels |
 | `make engines` | the bench at two, three and four engines |
-| `make signoff` | both levels to GDS, a whole `signoff run` of each, and the own checks below |
+| `make signoff` | both levels to GDS, a whole `signoff run` of each, and the own checks below; the tile's sign-off runs beside the top's flow, and the own checks beside the top's sign-off; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 | `make check-scan`, `check-reset`, `check-vt`, `check-flat` | scan shift, reset simulation, Vt shares and flat timing on the final netlists |
 | `make top-eco` | the ECO round on the top's routed database |
 | `make images` | pictures of both final layouts, copied by hand to `doc/images` |
