@@ -17,15 +17,19 @@ set horizontal_pin_layer M4
 set cand_span 80.0
 
 # POWER GRID
-# M7 carries straps over the tiles to reach their M6 pins. The vias above
-# M6 get the cut pitches that the rule deck wants (V6 45 nm, V8 57 nm).
+# M7 carries straps over the tiles to reach their M6 pins. M8 and M9 carry
+# only supplies, so their straps stand 6 um apart: at 12 um the twelve SRAMs
+# (6 mW each, side by side in the north band) dropped VSS by 2.43% in the
+# top's sign-off run R13, and by 1.32% with this grid on the same
+# database in the what-if run R14 (VDD 1.87% and 1.42%). The vias above M6
+# get the cut pitches that the rule deck wants (V6 45 nm, V8 57 nm).
 set supply_pin_layers {}
 set straps {
   M5 {width 0.120 spacing 0.072 pitch 5.400 offset 0.300}
   M6 {width 0.288 spacing 0.096 pitch 5.400 offset 0.513}
   M7 {width 0.544 spacing 0.224 pitch 10.800 offset 2.000}
-  M8 {width 1.600 spacing 4.400 pitch 12.000 offset 3.000}
-  M9 {width 1.600 spacing 4.400 pitch 12.000 offset 3.000}
+  M8 {width 1.600 spacing 1.400 pitch 6.000 offset 3.000}
+  M9 {width 1.600 spacing 1.400 pitch 6.000 offset 3.000}
 }
 set grid_connections {{M1 M2} {M2 M5} {M5 M6} {M6 M7 0.078} {M7 M8 0.078} {M8 M9 0.114}}
 set macro_grids {

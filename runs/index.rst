@@ -150,3 +150,13 @@ view and are estimates.
      - 0 (router and deck)
      - 7,853
      - ``r13_top_route_signoff.rst``
+   * - R14
+     - top
+     - what-if on R13's database
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - ``r14_top_ir_grid.rst``
