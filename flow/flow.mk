@@ -1,21 +1,27 @@
 STAGE = python3 flow/stage.py
 OPENROAD = env QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
 
-# Tile views come from the routed database, from the clock-tree one
+# Tile views come from the database after leakage recovery, from the routed
+# one (TILE_VIEW_STAGE=route), from the clock-tree one
 # (TILE_VIEW_STAGE=cts), or from the placed one (TILE_VIEW_STAGE=place) with
 # the target insertion delay.
-TILE_VIEW_STAGE ?= route
+TILE_VIEW_STAGE ?= leakage
 TOP_VIEW_STAGE ?= cts
-stage_db = $(if $(filter route,$(1)),5_route,$(if $(filter cts,$(1)),4_cts,3_place)).odb
+stage_db = $(if $(filter leakage,$(1)),5_3_leakage,$(if $(filter route,$(1)),5_route,$(if $(filter cts,$(1)),4_cts,3_place))).odb
 view_corners = ss tt ff
 view_files = build/$(1)/views/$(1).lef $(foreach corner,$(view_corners),build/$(1)/views/$(1)_$(corner).lib)
 TILE_VIEWS = $(call view_files,eid_tile)
 
-# A level's final stage starts from its routed database, or from the ECO
-# round on extracted wires (final_from = eco).
-final_from_eid_tile = route
+# A level's final stage starts from its routed database, from the ECO round
+# on extracted wires (eco), or from leakage recovery (leakage), which runs on
+# the routed database or the ECO round's.
+final_from_eid_tile = leakage
 final_from_eid_top = eco
-final_db = $(if $(filter eco,$(final_from_$(1))),5_2_eco,5_route).odb
+leakage_from_eid_tile = route
+leakage_from_eid_top = eco
+stage_out = $(if $(filter eco,$(1)),5_2_eco,$(if $(filter leakage,$(1)),5_3_leakage,5_route)).odb
+final_db = $(call stage_out,$(final_from_$(1)))
+leakage_db = $(call stage_out,$(leakage_from_$(1)))
 
 # Inputs of every physical stage of a level.
 flow_inputs = flow/common.tcl flow/$(1).tcl constraints/$(1).func.sdc
@@ -23,7 +29,7 @@ macro_gds_eid_top = build/eid_tile/6_final.gds
 
 # $(1) target prefix, $(2) level, $(3) extra floorplan inputs, $(4) view stage
 define level_rules
-.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-cts $(1)-groute $(1)-route $(1)-eco $(1)-final $(1)-views
+.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-cts $(1)-groute $(1)-route $(1)-eco $(1)-leakage $(1)-final $(1)-views
 
 $(1)-synth:
 	$$(STAGE) $(2)/synth --inputs 'rtl/*.sv' flow/synth.tcl \
@@ -61,6 +67,12 @@ $(1)-eco: $(1)-route
 	$$(STAGE) $(2)/eco --inputs build/$(2)/5_route.odb $(call flow_inputs,$(2)) flow/eco.tcl flow/tile_clock_tree.tcl \
 	  --outputs build/$(2)/5_2_eco.odb --log build/$(2)/logs/5_2_eco.log \
 	  -- env LEVEL=$(2) $$(OPENROAD) flow/eco.tcl
+
+$(1)-leakage: $(1)-$(leakage_from_$(2))
+	$$(STAGE) $(2)/leakage --inputs build/$(2)/$(call leakage_db,$(2)) build/$(2)/$(basename $(call leakage_db,$(2))).spef \
+	  $(call flow_inputs,$(2)) flow/leakage.tcl \
+	  --outputs build/$(2)/5_3_leakage.odb --log build/$(2)/logs/5_3_leakage.log \
+	  -- env LEVEL=$(2) DATABASE=build/$(2)/$(call leakage_db,$(2)) $$(OPENROAD) flow/leakage.tcl
 
 $(1)-final: $(1)-$(final_from_$(2))
 	$$(STAGE) $(2)/final --inputs build/$(2)/$(call final_db,$(2)) $(call flow_inputs,$(2)) flow/final.tcl $(macro_gds_$(2)) \
