@@ -160,3 +160,13 @@ view and are estimates.
      - --
      - --
      - ``r14_top_ir_grid.rst``
+   * - R16
+     - tile
+     - leakage recovery, final, sign-off
+     - +20.3 at sign-off
+     - 0
+     - +11.8 at sign-off
+     - --
+     - 0 (deck)
+     - --
+     - ``r16_tile_leakage.rst``
