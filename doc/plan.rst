@@ -705,6 +705,13 @@ is 920.48 x 145.80 um (134,207 um2, 6.3:1). The column bus reaches about
 400 um from the SRAM row's centre to the farthest tile feed. The outline
 becomes a limit at RTL freeze.
 
+The flow still derives the outline from each synthesis. After the one RTL
+change since the freeze (RTL freeze), synthesis gave 3,411 um2 of cells
+(19,332 cells) in run R15, so the tile is 106.70 x 56.97 um (6,079 um2;
+core 105.62 x 55.89 um, 5,903 um2, 57.8%) and the top 923.08 x 146.07 um
+(134,834 um2, 6.3:1), 0.8% and 0.5% over the figures above. Holding the
+outline fixed in the flow is open.
+
 Power grid
 ----------
 
@@ -713,6 +720,12 @@ top adds an M8 and M9 mesh fed from a modelled bump array, joined to the
 tiles' M6 pins and the SRAMs' M4 pins by stacked vias. The static IR-drop limit
 of 3% per rail is shared out as 1% inside a tile and 2% at the top, counted at
 3 mW per SRAM.
+
+The power analysis of the sign-off run gives each SRAM 6.0 mW, twice that
+figure, and the twelve stand side by side in the north band. With M8 and M9
+straps 12 um apart the top's VSS drop was 2.43% (R13); M8 and M9 carry only
+supplies, so their straps now stand 6 um apart, and the drop is 1.45% on VDD
+and 1.44% on VSS (R15).
 
 Clock distribution
 ------------------

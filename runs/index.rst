@@ -160,6 +160,16 @@ view and are estimates.
      - --
      - --
      - ``r14_top_ir_grid.rst``
+   * - R15
+     - both
+     - ``make signoff`` from a clean checkout
+     - +106.3 (tile), -28.1 (top) at sign-off
+     - -77.1 (top)
+     - +7.7 (tile), -2.5 (top) at sign-off
+     - 0
+     - 0 (router and deck)
+     - 3,807 (tile), 7,951 (top)
+     - ``r15_clean_make_signoff.rst``
    * - R16
      - tile
      - leakage recovery, final, sign-off
