@@ -82,7 +82,14 @@ The top through its stages
 
 The ECO stage's own estimate after repair was setup +5.2 ps and hold
 +10.0 ps; routing every net again took that back on the SRAM address paths.
-Hold buffers at the top: 4,605 in all.
+Hold buffers at the top: 4,605 in all (3,103 after the tree, 665 at global
+route, 837 in the ECO stage).
+
+Clock latency at SS on the extracted wires: the top's flops 658.5 ps and the
+tiles' flops 650.1 ps (mean arrival, clock pin plus the view's insertion, by
+the ECO stage's balance), the port registers' mean 667.4 ps (sign-off's
+port-skew item), and the clock pin of ring 11's SRAM 651.1 ps (sign-off's
+worst setup path).
 
 Figures
 -------
