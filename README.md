@@ -115,8 +115,8 @@ Tools: the `signoff` command (the project's sign-off), Yosys with
 `read_slang`, OpenROAD, OpenSTA, Verilator, Icarus Verilog, Python 3 and GNU
 make, with the ASAP7 platform under `$FLOW_HOME`. Results go to `build/`.
 The test command, which CI runs, is `make ci`. On a clean clone of commit
-`7ca1058` with an empty home folder it took about 18 minutes on 15 cores,
-beside a routing run, and closed with `ci: 13 passed, 0 failed` (R08 has
+`4eb0570` with an empty home folder it took about 20 minutes on 15 cores,
+beside a sign-off run, and closed with `ci: 13 passed, 0 failed` (R08 has
 the first such run).
 
 | command | what it does |
