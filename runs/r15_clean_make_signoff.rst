@@ -43,6 +43,16 @@ address pins of all twelve SRAMs::
 The SRAM paths rest on the SRAM's typical-only view, so these setup figures
 are estimates.
 
+With the pending list brought up to date (commit ``4eb0570``: the three
+rows removed, the slack and slew rows given R15's figures, a port-skew row
+added), a second whole ``signoff run signoff/eid_top.toml`` on the same
+build, from 03:20 to 04:28, gave::
+
+  SIGNOFF OPEN eid_top (not signed off): 27 passed; open: slack, clocks, electrical;
+    not applicable: frozen, antenna, rebuilt, faults
+
+Every miss of the top stands in ``signoff/pending`` with its figure.
+
 The top through its stages
 --------------------------
 

@@ -29,8 +29,11 @@ of each and the own checks. R16 is leakage recovery on R15's tile (commit
 the typical-only SRAM model are estimates. The design is signed off only by
 a `SIGNOFF PASS` of the `signoff` command at both levels. The tile has one
 (R15, and again after recovery in R16 but for the record check of its
-scratch build). The top's run ends in `SIGNOFF FAIL`, so the design is not
-signed off.
+scratch build). The top's run in R15 ended in `SIGNOFF FAIL`, three of its failures
+being pending rows that nothing failed under any more; with those rows
+gone, a second whole run on the same build ends in `SIGNOFF OPEN` (slack,
+clocks and electrical, each listed in `signoff/pending`), so the design is
+not signed off.
 
 | target | limit | measured | run |
 |---|---|---|---|
