@@ -23,8 +23,7 @@ module eid_config
   output logic         active_bank,
   input  logic         start_taken,
   input  logic         start_bank,
-  input  logic         ratio_bank_sel,
-  output logic [27:0]  ratio_const,
+  output logic [55:0]  ratio_consts,    // bank b in bits 28b+27:28b
   input  logic         lookup,
   output logic         sram_tbl_valid,
   output logic [3:0]   sram_tbl_ring,
@@ -206,7 +205,7 @@ module eid_config
     assign ratio_bank[b] = constants;
   end
 
-  assign ratio_const = ratio_bank[ratio_bank_sel];
+  assign ratio_consts = ratio_bank;
 
   // TABLE ACCESS
 

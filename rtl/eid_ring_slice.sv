@@ -7,13 +7,16 @@ module eid_ring_slice #(
   input  logic                           scan_en,
 
   input  logic                           col_valid,
+  input  logic                           col_start,
   input  logic [9:0]                     col_long,
   input  logic [9:0]                     col_short,
 
   input  logic                           lookup,         // ingress holds a valid column
   input  logic                           lookup_read,    // SRAM output holds a lookup
   input  logic                           read_clear,     // load the zero word
-  input  logic [47:0]                    ratio_bins,     // bin of quotient v in bits 3v+2:3v
+  input  logic                           active_bank,
+  input  logic                           crossing_bank,
+  input  logic [95:0]                    ratio_bins,     // bank b, quotient v in bits 48b+3v+2:48b+3v
 
   input  logic                           sram_tbl_valid,
   input  logic [3:0]                     sram_tbl_ring,
@@ -42,6 +45,16 @@ module eid_ring_slice #(
   always_ff @(posedge ingress_clk) begin
     long_q <= col_long;
     short_q <= col_short;
+  end
+
+  logic start_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      start_q <= 1'b0;
+    end else begin
+      start_q <= col_valid & col_start;
+    end
   end
 
   // TOWER ET AND ENERGY BIN
@@ -170,12 +183,22 @@ module eid_ring_slice #(
 
   assign ratio_quotient = ratio_above & ~{1'b0, ratio_above[15:1]};
 
+  // A start column takes the active bank, every other column the bank of
+  // the crossing under way.
+  logic [1:0][2:0] bank_bin;
+  logic            bank;
+
   always_comb begin
-    ratio_bin = '0;
-    for (int v = 0; v < 16; v++) begin
-      ratio_bin |= ratio_quotient[v] ? ratio_bins[3*v +: 3] : 3'd0;
+    for (int b = 0; b < 2; b++) begin
+      bank_bin[b] = '0;
+      for (int v = 0; v < 16; v++) begin
+        bank_bin[b] |= ratio_quotient[v] ? ratio_bins[48*b + 3*v +: 3] : 3'd0;
+      end
     end
   end
+
+  assign bank = start_q ? active_bank : crossing_bank;
+  assign ratio_bin = bank_bin[bank];
 
   // SRAM PORT
   logic       table_access;

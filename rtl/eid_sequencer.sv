@@ -12,7 +12,6 @@ module eid_sequencer (
   input  logic        active_bank,
   output logic        start_taken,
   output logic        start_bank,
-  output logic        ratio_bank_sel,
 
   output logic        lookup,
   output logic        lookup_read,
@@ -96,7 +95,6 @@ module eid_sequencer (
 
   assign start_taken = take;
   assign start_bank = active_bank;
-  assign ratio_bank_sel = start_q ? active_bank : crossing_bank;
 
   // SLOT STROBES
   // Column c is checked in cycle c + 1 and its strobe leaves in cycle c + 3,

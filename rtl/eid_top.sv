@@ -106,8 +106,7 @@ module eid_top
   logic                  active_bank;
   logic                  start_taken;
   logic                  start_bank;
-  logic                  ratio_bank_sel;
-  logic [27:0]           ratio_const;
+  logic [55:0]           ratio_consts;
   logic                  lookup;
   logic                  sram_tbl_valid;
   logic [3:0]            sram_tbl_ring;
@@ -142,8 +141,7 @@ module eid_top
     .active_bank    (active_bank),
     .start_taken    (start_taken),
     .start_bank     (start_bank),
-    .ratio_bank_sel (ratio_bank_sel),
-    .ratio_const    (ratio_const),
+    .ratio_consts   (ratio_consts),
     .lookup         (lookup),
     .sram_tbl_valid (sram_tbl_valid),
     .sram_tbl_ring  (sram_tbl_ring),
@@ -179,7 +177,6 @@ module eid_top
     .active_bank     (active_bank),
     .start_taken     (start_taken),
     .start_bank      (start_bank),
-    .ratio_bank_sel  (ratio_bank_sel),
     .lookup          (lookup),
     .lookup_read     (lookup_read),
     .read_clear      (read_clear),
@@ -194,13 +191,18 @@ module eid_top
   );
 
   // RING SLICES AND COLUMN BUS
-  logic [47:0]            ratio_bins;
+  logic [95:0]            ratio_bins;
   logic [COLUMN_BITS-1:0] column;
 
-  eid_ratio_bins u_ratio_bins (
-    .ratio_const (ratio_const),
-    .ratio_bins  (ratio_bins)
-  );
+  // The bins of both banks go to every ring slice, which picks its bank with
+  // its own copy of the start register. One shared select at the centre had
+  // to reach all twelve SRAM addresses in the cycle after a start.
+  for (genvar b = 0; b < 2; b++) begin : gen_ratio_bins
+    eid_ratio_bins u_ratio_bins (
+      .ratio_const (ratio_consts[28*b +: 28]),
+      .ratio_bins  (ratio_bins[48*b +: 48])
+    );
+  end
 
   for (genvar r = 0; r < RINGS; r++) begin : gen_ring
     eid_ring_slice #(
@@ -210,11 +212,14 @@ module eid_top
       .rst_n          (compute_rst_n),
       .scan_en        (scan_en),
       .col_valid      (col_valid),
+      .col_start      (col_start),
       .col_long       (col_long[10*r +: 10]),
       .col_short      (col_short[10*r +: 10]),
       .lookup         (lookup),
       .lookup_read    (lookup_read),
       .read_clear     (read_clear),
+      .active_bank    (active_bank),
+      .crossing_bank  (crossing_bank),
       .ratio_bins     (ratio_bins),
       .sram_tbl_valid (sram_tbl_valid),
       .sram_tbl_ring  (sram_tbl_ring),
