@@ -324,9 +324,9 @@ Top microarchitecture
   is registered only on a start, behind a clock gate. ``lookup`` is the
   registered ``col_valid``.
 * A taken start loads a 5-bit hold-off counter with 25 and stores
-  ``active_bank`` as the crossing's bank. ``ratio_bank_sel`` is
-  ``active_bank`` while the ingress register holds a start and the crossing's
-  bank otherwise.
+  ``active_bank`` as the crossing's bank. Each ring slice keeps its own copy
+  of the start register and takes the ratio bins of ``active_bank`` while it
+  holds a start, and those of the crossing's bank otherwise.
 * The slot strobes come from a 20-bit one-hot register set by the taken
   start, which moves up one bit a cycle while the crossing is alive. Bit ``i``
   loads input column ``i - 1`` into the tile feeds, and tile ``t`` takes bits
@@ -534,14 +534,10 @@ threshold of ring ``r`` in bits ``20r+62:20r+43``.
      - in
      - 1
      - from the sequencer: a start was taken this cycle, with its bank
-   * - ``ratio_bank_sel``
-     - in
-     - 1
-     - bank of the column in the bin stage this cycle
-   * - ``ratio_const``
+   * - ``ratio_consts``
      - out
-     - 28
-     - ratio constants of bank ``ratio_bank_sel``, to every ring slice
+     - 56
+     - ratio constants of both banks, bank ``b`` in bits ``28b+27:28b``, to the two ratio bin decoders
    * - ``lookup``
      - in
      - 1
@@ -561,8 +557,10 @@ threshold of ring ``r`` in bits ``20r+62:20r+43``.
 
 The sequencer takes a start only while ``cfg_loaded`` is high. ``active_bank``
 changes only at a clock edge, and a start in the same cycle takes the value
-before the edge. ``ratio_bank_sel`` is ``active_bank`` when the ingress
-register holds a start, and the bank of the crossing under way otherwise.
+before the edge. Both banks' ratio bins (96 bits) go to every ring slice,
+with ``active_bank`` and ``crossing_bank``. A ring slice takes the bins of
+``active_bank`` when its own start register holds a start, and those of the
+crossing under way otherwise.
 
 Memories
 --------
@@ -668,6 +666,41 @@ chains of 690, and the top has about 7,200 ``clk`` flops on nine chains of at
 most 800 and 669 ``pclk`` flops on one chain. The threaded chains are 8 x 690
 = 5,520 flops long and set the shift time, 55 us at 100 MHz.
 
+Size
+----
+
+The first estimate put a tile at about 24,000 cells and the top at about
+17,000 cells plus the twelve SRAMs. The first synthesis at four engines gave
+about 18,000 logic cells a tile (17,927 in R15) and about 44,000 at the top
+(44,311 in R15), so the block is about 196,000 cells before placement. The
+size ceilings of the sign-off limits are twice the first estimates and both
+levels are well under them.
+
+The top is 2.6 times its first estimate because of its registers. Of its
+7,598 flops in R15:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Flops
+   * - Tile feeds (8)
+     - 2,890
+   * - Pair, quad and final merges
+     - 2,325
+   * - Ring slices with their read registers (12)
+     - 743
+   * - Configuration, APB slave and the crossing between them
+     - 1,002
+   * - Output registers
+     - 440
+   * - Sequencer, table access and the rest
+     - 198
+
+Each tile feed registers the 324-bit column bus for its tile, and the merges
+compare and carry whole candidates, so most of the top's logic is
+multiplexers and comparators on those registers.
+
 Floorplan
 ---------
 
@@ -705,12 +738,30 @@ is 920.48 x 145.80 um (134,207 um2, 6.3:1). The column bus reaches about
 400 um from the SRAM row's centre to the farthest tile feed. The outline
 becomes a limit at RTL freeze.
 
-The flow still derives the outline from each synthesis. After the one RTL
-change since the freeze (RTL freeze), synthesis gave 3,411 um2 of cells
-(19,332 cells) in run R15, so the tile is 106.70 x 56.97 um (6,079 um2;
-core 105.62 x 55.89 um, 5,903 um2, 57.8%) and the top 923.08 x 146.07 um
-(134,834 um2, 6.3:1), 0.8% and 0.5% over the figures above. Holding the
-outline fixed in the flow is open.
+With the one tile change made after the freeze (RTL freeze), synthesis gave
+3,411 um2 of tile cells (19,332 cells) in run R15, and the outline of that
+run is held fixed. The floorplan script reads the die
+sizes below, and every other size follows from them and the core margin of
+0.54 um. The tile's core is 105.624 x 55.890 um (5,903 um2, 57.8% of it
+taken by cells in R15).
+
+.. list-table:: Outline
+   :header-rows: 1
+
+   * - Level
+     - Die width (um)
+     - Die height (um)
+   * - ``eid_tile``
+     - 106.704
+     - 56.970
+   * - ``eid_top``
+     - 923.076
+     - 146.070
+
+The tile's die is 6,079 um2 and the top's 134,834 um2 (6.3:1). The top's
+width must equal eight tiles at their pitch with the 8 um channels and 6 um
+ends, and its height the two bands and the tile row, or the floorplan stage
+stops.
 
 Power grid
 ----------
@@ -786,4 +837,13 @@ Changes after the freeze:
   ``eid_top:gatesim``), in which the feed registers dropped a tile's
   ``rst_n`` for one cycle before the top was reset. The history register and
   flag drive nothing but the assertion, and synthesis removes them.
+- ``eid_ring_slice``, ``eid_sequencer``, ``eid_config``, ``eid_top``: each
+  ring slice registers the start strobe itself and picks between the ratio
+  bins of both banks, in place of one bank select at the centre. Reason: run
+  R15 missed setup by 28.1 ps at SS on ten SRAM address endpoints from
+  ``u_sequencer.start_q``, and that register's clock arrived 70.4 ps from the
+  port registers' mean against a limit of 47.1 ps. Its select reached all
+  twelve SRAM addresses through every ratio bin, along the north band. The
+  crossing's behaviour is unchanged, and the bench, coverage and mutants
+  were run again on the change.
 

@@ -35,14 +35,6 @@ proc make_rows {core_width core_height} {
       [expr {$core_margin + $core_height}]]
 }
 
-# Tile core at the target utilization and aspect, on the site grid.
-proc tile_core {} {
-  global core_utilization core_aspect site_width row_height
-  set area [expr {[std_cell_area] / $core_utilization}]
-  set width [snap [expr {sqrt($area / $core_aspect)}] $site_width]
-  return [list $width [snap [expr {$area / $width}] $row_height]]
-}
-
 # Instance names of one macro, in index order.
 proc macros_of {master} {
   set names {}
@@ -71,16 +63,27 @@ link_design $level
 prepare_design
 
 # OUTLINE
+# The die sizes come from the plan's outline table (flow/outline.py).
+source $out_dir/outline.tcl
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-if {$level eq "eid_tile"} {
-  lassign [tile_core] core_width core_height
-} else {
+set core_width [expr {$die_width - 2 * $core_margin}]
+set core_height [expr {$die_height - 2 * $core_margin}]
+foreach {name value step} [list core_width $core_width $site_width core_height $core_height $row_height] {
+  if {abs($value / $step - round($value / $step)) > 1e-6} {
+    error [format "the %s of %.3f um is off the %.3f um grid" $name $value $step]
+  }
+}
+if {$level eq "eid_top"} {
   set tile_master [[ord::get_db] findMaster eid_tile]
   set tile_width [expr {double([$tile_master getWidth]) / $dbu}]
   set tile_height [expr {double([$tile_master getHeight]) / $dbu}]
   set tile_pitch [snap [expr {$tile_width + $tile_channel}] $site_width]
-  set core_width [snap [expr {7 * $tile_pitch + $tile_width + 2 * $end_space}] $site_width]
-  set core_height [snap [expr {$south_band + $tile_height + $north_band}] $row_height]
+  set row_width [snap [expr {7 * $tile_pitch + $tile_width + 2 * $end_space}] $site_width]
+  set band_height [snap [expr {$south_band + $tile_height + $north_band}] $row_height]
+  if {abs($row_width - $core_width) > 1e-6 || abs($band_height - $core_height) > 1e-6} {
+    error [format "tiles and bands need a core of %.3f x %.3f um, the outline gives %.3f x %.3f um" \
+      $row_width $band_height $core_width $core_height]
+  }
 }
 make_rows $core_width $core_height
 
@@ -91,14 +94,6 @@ if {![file exists flow/scan_swap.tcl]} {
 source flow/scan_swap.tcl
 scan_swap
 
-# The tile outline counts the standard cells after the swap (scan flops,
-# clock gates and logic, before taps), so the rows are made again.
-if {$level eq "eid_tile"} {
-  lassign [tile_core] core_width core_height
-  make_rows $core_width $core_height
-}
-set die_width [expr {$core_width + 2 * $core_margin}]
-set die_height [expr {$core_height + 2 * $core_margin}]
 source $platform/openRoad/make_tracks.tcl
 
 # MACROS
@@ -227,6 +222,9 @@ set report [open $report_dir/2_floorplan.rpt w]
 puts $report [format "die %.3f x %.3f um, core %.3f x %.3f um" $die_width $die_height $core_width $core_height]
 puts $report [format "standard cells %.1f um2 on %.1f um2 free of macros, utilization %.1f%%" \
   [std_cell_area] $free_area [expr {100 * [std_cell_area] / $free_area}]]
+if {$level eq "eid_tile"} {
+  puts $report [format "target utilization %.1f%%" [expr {100 * $core_utilization}]]
+}
 if {$level eq "eid_top"} {
   puts $report [format "south band %.2f um, tile row %.2f um, north band %.2f um" \
     $south_band $tile_height [expr {$core_height - $south_band - $tile_height}]]

@@ -36,9 +36,13 @@ $(1)-synth:
 	  --outputs build/$(2)/1_synth.v --log build/$(2)/logs/1_synth.log \
 	  -- env LEVEL=$(2) OUT_DIR=build/$(2) TMPDIR=/tmp yosys -c flow/synth.tcl
 
+# The outline file is written on every run, but the stage reads only its
+# content, so an edit elsewhere in the plan starts nothing again.
 $(1)-floorplan: $(1)-synth
+	mkdir -p build/$(2)
+	python3 flow/outline.py doc/plan.rst $(2) > build/$(2)/outline.tcl
 	$$(STAGE) $(2)/floorplan --inputs build/$(2)/1_synth.v $(call flow_inputs,$(2)) \
-	  flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl $(3) \
+	  flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl build/$(2)/outline.tcl $(3) \
 	  --outputs build/$(2)/2_floorplan.odb --log build/$(2)/logs/2_floorplan.log \
 	  -- env LEVEL=$(2) $$(OPENROAD) flow/floorplan.tcl
 
@@ -64,7 +68,8 @@ $(1)-route: $(1)-groute
 	  -- env LEVEL=$(2) $$(OPENROAD) flow/droute.tcl
 
 $(1)-eco: $(1)-route
-	$$(STAGE) $(2)/eco --inputs build/$(2)/5_route.odb $(call flow_inputs,$(2)) flow/eco.tcl flow/tile_clock_tree.tcl \
+	$$(STAGE) $(2)/eco --inputs build/$(2)/5_route.odb build/$(2)/5_route.spef $(call flow_inputs,$(2)) \
+	  flow/eco.tcl flow/tile_clock_tree.tcl \
 	  --outputs build/$(2)/5_2_eco.odb --log build/$(2)/logs/5_2_eco.log \
 	  -- env LEVEL=$(2) $$(OPENROAD) flow/eco.tcl
 
