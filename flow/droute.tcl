@@ -2,9 +2,9 @@ source flow/common.tcl
 set ::clock_tree_built 1
 open_stage $out_dir/5_1_grt.odb
 
-# Detailed route, the longest stage, runs alone: on eight threads for the
-# tile and twelve for the top.
-set_thread_count [expr {$level eq "eid_top" ? 12 : 8}]
+# Detailed route, the longest stage, runs alone: on twelve threads for the
+# tile and fourteen for the top.
+set_thread_count [expr {$level eq "eid_top" ? 14 : 12}]
 
 # DETAILED ROUTE
 detailed_route -output_drc $report_dir/5_route_drc.rpt -droute_end_iter 64 -verbose 1

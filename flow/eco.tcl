@@ -2,21 +2,40 @@ source flow/common.tcl
 set ::clock_tree_built 1
 open_stage $out_dir/5_route.odb
 
-# The top's detailed route runs on twelve threads.
-if {$level eq "eid_top"} {
-  set_thread_count 12
-}
+set_thread_count [expr {$level eq "eid_top" ? 14 : 12}]
 
 # PARASITICS
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $out_dir/5_2_eco_before.spef
+# The routing stage's extraction is read, because extracting here would drop
+# the router's patches from the wires that this stage keeps.
 foreach corner [dict keys $corner_tags] {
-  read_spef -corner $corner $out_dir/5_2_eco_before.spef
+  read_spef -corner $corner $out_dir/5_route.spef
 }
 report_stage 5_2_eco_before
 
 set block [ord::get_db_block]
+
+# Each cell's master and place, and each net's pins, before any change, so
+# that only what the round touches is routed again.
+proc cell_state {inst} {
+  return [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  return [lsort $pins]
+}
+set cells_before [dict create]
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] [cell_state $inst]
+}
+set pins_before [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} {
+    dict set pins_before [$net getName] [net_pins $net]
+  }
+}
 
 # CLOCK BALANCE
 # Routed, the tile tree came out later against the register tree than its
@@ -89,25 +108,76 @@ repair_design -slew_margin 10 -cap_margin 10
 # the first round, which had no margins: this one takes 5 ps on each.
 repair_timing -setup -setup_margin 5 -repair_tns 100
 repair_timing -hold -hold_margin [expr {$hold_margin + 5}]
-detailed_placement
-check_placement
 
-# Every signal wire is routed again along the incremental global route's
-# guides. Keeping the untouched wires left the detailed router with over a
-# million violations a third of the way through its first pass.
-global_route -end_incremental -congestion_report_file $report_dir/5_2_eco_congestion.rpt
-set nets 0
-foreach net [$block getNets] {
-  set wire [$net getWire]
-  if {$wire ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-    odb::dbWire_destroy $wire
-    incr nets
+# PLACEMENT
+# Cells that kept their master are locked, so that legalisation moves only
+# new and resized cells.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before $name] &&
+      [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
   }
 }
-puts "$nets nets to route again"
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+
+# TOUCHED NETS
+# A net loses its wires when a pin joined or left it, or when one of its
+# cells is new, resized or moved. Routing every net again gave back the
+# repair (setup -28.1 ps, hold -2.5 ps in run R15, after +5.2 and +10.0 here).
+set changed_cells 0
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [cell_state $inst]} {
+    continue
+  }
+  incr changed_cells
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL"} {
+      dict set touched [$net getName] 1
+    }
+  }
+}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
+    dict set touched $name 1
+  }
+}
+set destroyed 0
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr destroyed
+  }
+}
+puts "eco: $changed_cells cells new, resized or moved, [dict size $touched] nets touched, $destroyed wires removed"
+global_route -end_incremental -congestion_report_file $report_dir/5_2_eco_congestion.rpt
 
 # DETAILED ROUTE
-detailed_route -output_drc $report_dir/5_2_eco_drc.rpt -droute_end_iter 64 -verbose 1
+# A router that stops on an untouched net's pin access (DRT-1231) gets
+# every signal net to route again along the incremental guides.
+if {[catch {detailed_route -output_drc $report_dir/5_2_eco_drc.rpt -droute_end_iter 64 -verbose 1} message]} {
+  puts "eco: detailed route stopped ($message), every signal net is routed again"
+  foreach net [$block getNets] {
+    if {[$net getWire] ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  detailed_route -output_drc $report_dir/5_2_eco_drc.rpt -droute_end_iter 64 -verbose 1
+}
 set violations [detailed_route_num_drvs]
 if {$violations > 0} {
   write_db $out_dir/5_2_eco_violations.odb
@@ -123,6 +193,7 @@ check_supplies
 write_db $out_dir/5_2_eco.odb
 
 # REPORTS
+define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $out_dir/5_2_eco.spef
 foreach corner [dict keys $corner_tags] {
