@@ -105,9 +105,11 @@ repair_design -slew_margin 10 -cap_margin 10
 
 # TIMING REPAIR
 # The SRAM address paths missed by 8.8 ps of setup and 4.0 ps of hold after
-# the first round, which had no margins: this one takes 5 ps on each.
+# the first round, which had no margins: this one takes 5 ps of setup. Hold
+# takes 10 ps over the flow's margin, because flat timing reads the tiles'
+# outputs about 5 ps worse at FF than their views do (R17).
 repair_timing -setup -setup_margin 5 -repair_tns 100
-repair_timing -hold -hold_margin [expr {$hold_margin + 5}]
+repair_timing -hold -hold_margin [expr {$hold_margin + 10}]
 
 # PLACEMENT
 # Cells that kept their master are locked, so that legalisation moves only
@@ -167,16 +169,52 @@ puts "eco: $changed_cells cells new, resized or moved, [dict size $touched] nets
 global_route -end_incremental -congestion_report_file $report_dir/5_2_eco_congestion.rpt
 
 # DETAILED ROUTE
-# A router that stops on an untouched net's pin access (DRT-1231) gets
-# every signal net to route again along the incremental guides.
-if {[catch {detailed_route -output_drc $report_dir/5_2_eco_drc.rpt -droute_end_iter 64 -verbose 1} message]} {
-  puts "eco: detailed route stopped ($message), every signal net is routed again"
-  foreach net [$block getNets] {
-    if {[$net getWire] ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      odb::dbWire_destroy [$net getWire]
+# The router can stop on a kept cell's pin that the kept wires around it
+# leave without an access point (DRT-1231). The wires of that cell's nets
+# and of its neighbours' nets are then taken off too, and it routes again.
+proc clear_around {name radius} {
+  set block [ord::get_db_block]
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {\\ {}} $name]]
+  }
+  if {$inst eq "NULL"} {
+    error "no cell $name to clear around"
+  }
+  set margin [expr {round($radius * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+  set box [$inst getBBox]
+  set cleared 0
+  foreach other [$block getInsts] {
+    set near [$other getBBox]
+    if {[$near xMax] < [$box xMin] - $margin || [$near xMin] > [$box xMax] + $margin ||
+        [$near yMax] < [$box yMin] - $margin || [$near yMin] > [$box yMax] + $margin} {
+      continue
+    }
+    foreach iterm [$other getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr cleared
+      }
     }
   }
-  detailed_route -output_drc $report_dir/5_2_eco_drc.rpt -droute_end_iter 64 -verbose 1
+  return $cleared
+}
+
+for {set attempt 1} {1} {incr attempt} {
+  set failed [catch {tee -variable route_log \
+    "detailed_route -output_drc $report_dir/5_2_eco_drc.rpt -droute_end_iter 64 -verbose 1"} message]
+  if {!$failed} {
+    break
+  }
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
+  if {$attempt == 4 || [llength $pins] == 0} {
+    error "detailed route stopped: $message"
+  }
+  foreach {- pin} $pins {
+    set cleared [clear_around [file dirname $pin] 3.0]
+    puts "eco: $pin has no access point, $cleared wires around it removed"
+  }
 }
 set violations [detailed_route_num_drvs]
 if {$violations > 0} {
