@@ -100,14 +100,8 @@ proc check_supplies {} {
   if {$floating > 0} {
     error "$floating supply pins are unconnected"
   }
-  # The top has no supply pins: its bumps feed the grid.
-  global supply_pin_layers
   foreach net {VDD VSS} {
-    if {$supply_pin_layers eq ""} {
-      check_power_grid -net $net -dont_require_terminals
-    } else {
-      check_power_grid -net $net
-    }
+    check_power_grid -net $net
   }
 }
 

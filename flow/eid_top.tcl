@@ -23,7 +23,8 @@ set cand_span 80.0
 # top's sign-off run R13, and by 1.32% with this grid on the same
 # database in the what-if run R14 (VDD 1.87% and 1.42%). The vias above M6
 # get the cut pitches that the rule deck wants (V6 45 nm, V8 57 nm).
-set supply_pin_layers {}
+# The M9 straps are the top's supply pins, which the chip's bumps land on.
+set supply_pin_layers M9
 set straps {
   M5 {width 0.120 spacing 0.072 pitch 5.400 offset 0.300}
   M6 {width 0.288 spacing 0.096 pitch 5.400 offset 0.513}
@@ -44,6 +45,9 @@ set bump_pad 16.0
 
 # PLACEMENT
 set place_density 0.60
+# Where the APB slave and the pair merges belong, for the floorplan check.
+set apb_region_width 60.0
+set pair_region_width 90.0
 set max_chain_length 800
 
 # CLOCK TREE

@@ -38,6 +38,7 @@ if {$utilization > 0.70} {
   fail [format "utilization %.1f%% is over 70%%" [expr {100 * $utilization}]]
 }
 if {$level eq "eid_tile"} {
+  puts [format "target utilization %.0f%%" [expr {100 * $core_utilization}]]
   if {$utilization < $core_utilization - 0.02} {
     fail [format "utilization %.1f%% is under the %.0f%% target" [expr {100 * $utilization}] \
       [expr {100 * $core_utilization}]]
@@ -229,6 +230,57 @@ if {$level eq "eid_top"} {
       fail "SRAM [$inst getName] is [$inst getOrient], not $expected"
     }
     incr index
+  }
+}
+
+# UNIT PLACES
+# The APB slave's registers belong at the west end of the north band, and
+# each pair merge's registers under the boundary of its two tiles. Where they
+# lie is reported, not judged, while this stands open in signoff/pending.
+if {$level eq "eid_top"} {
+  set tile_bounds {}
+  foreach entry [lsort -real -index 1 $tiles] {
+    set box [[lindex $entry 0] getBBox]
+    lappend tile_bounds [list [um [$box xMin]] [um [$box xMax]] [um [$box yMin]] [um [$box yMax]]]
+  }
+  proc unit_centre {pattern} {
+    set count 0
+    set x 0.0
+    set y 0.0
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[regexp $pattern [$inst getName]]} {
+        lassign [$inst getLocation] left bottom
+        set x [expr {$x + [um $left]}]
+        set y [expr {$y + [um $bottom]}]
+        incr count
+      }
+    }
+    if {$count == 0} {
+      return {}
+    }
+    return [list [expr {$x / $count}] [expr {$y / $count}] $count]
+  }
+  set units [list [list "APB slave" {^u_apb_slave\.} [um [$core xMin]] [lindex $tile_bounds 0 3] \
+    [expr {[um [$core xMin]] + $apb_region_width}] [um [$core yMax]]]]
+  for {set pair 0} {$pair < 4} {incr pair} {
+    set boundary [expr {([lindex $tile_bounds [expr {2 * $pair}] 1] + [lindex $tile_bounds [expr {2 * $pair + 1}] 0]) / 2}]
+    lappend units [list "pair merge $pair" "^gen_pair\\\\?\\\[$pair\\\\?\\\]\\." \
+      [expr {$boundary - $pair_region_width / 2}] [um [$core yMin]] \
+      [expr {$boundary + $pair_region_width / 2}] [lindex $tile_bounds 0 2]]
+  }
+  foreach unit $units {
+    lassign $unit name pattern x0 y0 x1 y1
+    set centre [unit_centre $pattern]
+    if {$centre eq ""} {
+      fail "no register of the $name"
+      continue
+    }
+    lassign $centre x y count
+    puts [format "%s: %d registers centred at %.1f %.1f um, place %.1f %.1f to %.1f %.1f um" \
+      $name $count $x $y $x0 $y0 $x1 $y1]
+    if {$x < $x0 || $x > $x1 || $y < $y0 || $y > $y1} {
+      puts [format "OPEN: the %s is centred at %.1f %.1f um, outside its place" $name $x $y]
+    }
   }
 }
 
