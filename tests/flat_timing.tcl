@@ -190,13 +190,31 @@ if {[llength $unannotated] > 0} {
 # is bounded by set_max_delay instead.
 suppress_msg 1010
 set ::clock_tree_built 1
+
+# Port budgets count from the register nearest the mean clock arrival, and
+# sign-off leaves the tiles and SRAMs out of that mean as macros. The clock
+# pins of their registers are held by case analysis while the SDC is read,
+# so that the flat netlist takes the same reference pin, and are released
+# afterwards. With the tiles' registers counted, R15's mean came out 11 ps
+# early at FF.
+set macro_clocks {}
+foreach clock_pin [all_registers -clock_pins] {
+  set cell [get_cells -of_objects $clock_pin]
+  if {[lindex [split [get_full_name $clock_pin] /] 0] in $tiles
+      || [get_property $cell ref_name] eq "fakeram7_256x32"} {
+    lappend macro_clocks $clock_pin
+  }
+}
+if {[llength $macro_clocks] > 0} {
+  set_case_analysis 0 $macro_clocks
+}
 read_cleanly "read_sdc $sdc" {
   read_sdc $sdc
 }
+if {[llength $macro_clocks] > 0} {
+  unset_case_analysis $macro_clocks
+}
 
-# Port budgets count from the register nearest the mean clock arrival. Here
-# that mean covers the tiles' registers too, which sign-off of the top does
-# not see.
 foreach key [lsort [array names ::clock_arrival::chosen]] {
   puts "REFERENCE [join [split $key ,] { }]"
 }
