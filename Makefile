@@ -8,6 +8,7 @@ SIGNOFF := signoff
 LEVELS := eid_tile eid_top
 
 include flow/flow.mk
+include flow/handoff.mk
 
 .PHONY: all bench engines mutants early ci signoff signoff-eid_tile signoff-eid_top own-checks lock \
   check-scan check-reset check-vt check-flat
@@ -78,11 +79,13 @@ signoff:
 	done; \
 	exit $$status
 
+# The tile's sign-off shares the machine with the top's flow, and the top's
+# with the own checks.
 signoff-eid_tile: tile-final tile-views
-	$(SIGNOFF) run signoff/eid_tile.toml $(SIGNOFF_FLAGS); echo $$? > build/status.$@
+	$(SIGNOFF) run signoff/eid_tile.toml -j 4 $(SIGNOFF_FLAGS); echo $$? > build/status.$@
 
 signoff-eid_top: top-final
-	$(SIGNOFF) run signoff/eid_top.toml $(SIGNOFF_FLAGS); echo $$? > build/status.$@
+	$(SIGNOFF) run signoff/eid_top.toml -j 10 $(SIGNOFF_FLAGS); echo $$? > build/status.$@
 
 own-checks: tile-final top-final
 	for step in $(OWN_CHECKS); do \
