@@ -11,3 +11,13 @@ if {$die_width > 300} {
   save_image -area [list [expr {$centre - 100}] 0 [expr {$centre + 100}] $die_height] \
     -resolution 0.2 $report_dir/6_final_centre.png
 }
+
+# FLOORPLAN
+# Macros with the cells' density over them and no wires, so that the bands
+# and what fills them stay readable at the size of the whole die.
+gui::set_heatmap Placement GridX 2.0
+gui::set_heatmap Placement GridY 2.0
+gui::set_heatmap Placement rebuild
+save_image -resolution [expr {$die_width / 2000}] \
+  -display_option {{Nets/*} false {Heat Maps/Placement Density} true} \
+  $report_dir/6_final_floorplan.png
