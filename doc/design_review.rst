@@ -162,3 +162,22 @@ run and passed is kept in the README's list of what is open.
        and replayed.
      - ``test=reset_compute`` (a threshold written but not committed before
        ``rst_n``), ``test=config``, ``test=reset_sweep_commit``.
+   * - R14
+     - high
+     - One start register at the centre chose the ratio bank for all twelve
+       ring slices. Its select ran through every ratio bin into every SRAM
+       address along the north band, from a clock leaf 70 ps late, and missed
+       setup by 28.1 ps at SS and the port-skew limit (run R15).
+     - Both banks' ratio bins go to every ring slice, and each ring slice
+       keeps its own copy of the start register to pick between them
+       (specification, RTL freeze).
+     - The bench, coverage and mutants on the change, and the top's timing in
+       the next full run.
+   * - R15
+     - medium
+     - During scan shift the SRAMs' chip and write enables follow flops on the
+       chains, so a shift writes random words into the likelihood tables
+       (seen as enabled SRAMs in the scan-shift simulation of R15).
+     - Not changed in the RTL. The integration notes require a reset and a
+       table reload after any scan test.
+     - Open: no test shows the tables intact after a shift.

@@ -18,6 +18,5 @@ if {$die_width > 300} {
 gui::set_heatmap Placement GridX 2.0
 gui::set_heatmap Placement GridY 2.0
 gui::set_heatmap Placement rebuild
-save_image -resolution [expr {$die_width / 2000}] \
-  -display_option {{Nets/*} false {Heat Maps/Placement Density} true} \
-  $report_dir/6_final_floorplan.png
+save_image -resolution [expr {$die_width / 2000}] -display_option {{Nets/*} false} \
+  -display_option {{Heat Maps/Placement Density} true} $report_dir/6_final_floorplan.png
