@@ -170,9 +170,25 @@ global_route -end_incremental -congestion_report_file $report_dir/5_2_eco_conges
 
 # DETAILED ROUTE
 # The router can stop on a kept cell's pin that the kept wires around it
-# leave without an access point (DRT-1231). The wires of that cell's nets
-# and of its neighbours' nets are then taken off too, and it routes again.
-proc clear_around {name radius} {
+# leave without an access point (DRT-1231). On R15's top it did so once, and
+# routing on from there left 4,045 shorts that no later pass removed. The
+# touched nets then lose the wires of the stopped pass, the nets of every
+# cell within 3 um of the named one lose theirs too, and the route starts
+# again. Violations that remain after that, or a second stop, send every
+# signal net to be routed again, as the stage did before.
+proc clear_nets {names} {
+  set block [ord::get_db_block]
+  set cleared 0
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr cleared
+    }
+  }
+  return $cleared
+}
+proc nets_around {name radius} {
   set block [ord::get_db_block]
   set inst [$block findInst $name]
   if {$inst eq "NULL"} {
@@ -183,7 +199,7 @@ proc clear_around {name radius} {
   }
   set margin [expr {round($radius * [[ord::get_db_tech] getDbUnitsPerMicron])}]
   set box [$inst getBBox]
-  set cleared 0
+  set names {}
   foreach other [$block getInsts] {
     set near [$other getBBox]
     if {[$near xMax] < [$box xMin] - $margin || [$near xMin] > [$box xMax] + $margin ||
@@ -191,31 +207,47 @@ proc clear_around {name radius} {
       continue
     }
     foreach iterm [$other getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr cleared
+      if {[$iterm getNet] ne "NULL"} {
+        lappend names [[$iterm getNet] getName]
       }
     }
   }
-  return $cleared
+  return $names
+}
+proc route {iterations} {
+  global report_dir route_log
+  return [catch {tee -variable route_log \
+    "detailed_route -output_drc $report_dir/5_2_eco_drc.rpt -droute_end_iter $iterations -verbose 1"}]
 }
 
-for {set attempt 1} {1} {incr attempt} {
-  set failed [catch {tee -variable route_log \
-    "detailed_route -output_drc $report_dir/5_2_eco_drc.rpt -droute_end_iter 64 -verbose 1"} message]
-  if {!$failed} {
-    break
-  }
+set incremental 0
+if {[route 20]} {
   set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
-  if {$attempt == 4 || [llength $pins] == 0} {
-    error "detailed route stopped: $message"
+  if {[llength $pins] > 0} {
+    set names [dict keys $touched]
+    foreach {- pin} $pins {
+      set names [concat $names [nets_around [file dirname $pin] 3.0]]
+      puts "eco: the route stopped at $pin, which had no access point"
+    }
+    puts "eco: [clear_nets [lsort -unique $names]] wires removed before the second route"
+    if {![route 20] && [detailed_route_num_drvs] == 0} {
+      set incremental 1
+    }
   }
-  foreach {- pin} $pins {
-    set cleared [clear_around [file dirname $pin] 3.0]
-    puts "eco: $pin has no access point, $cleared wires around it removed"
+} elseif {[detailed_route_num_drvs] == 0} {
+  set incremental 1
+}
+if {!$incremental} {
+  set all {}
+  foreach net [$block getNets] {
+    lappend all [$net getName]
+  }
+  clear_nets $all
+  if {[route 64]} {
+    error "detailed route stopped, see the log"
   }
 }
+puts "eco: [expr {$incremental ? "only the touched nets were" : "every signal net was"}] routed again"
 set violations [detailed_route_num_drvs]
 if {$violations > 0} {
   write_db $out_dir/5_2_eco_violations.odb
