@@ -168,105 +168,34 @@ foreach name [dict keys $touched] {
 puts "eco: $changed_cells cells new, resized or moved, [dict size $touched] nets touched, $destroyed wires removed"
 global_route -end_incremental -congestion_report_file $report_dir/5_2_eco_congestion.rpt
 
+write_db $out_dir/5_2_eco_placed.odb
+
 # DETAILED ROUTE
-# The router can stop on a kept cell's pin that the kept wires around it
-# leave without an access point (DRT-1231). On R15's top it did so once, and
-# routing on from there left 4,045 shorts that no later pass removed. The
-# touched nets then lose the wires of the stopped pass, the nets of every
-# cell within 3 um of the named one lose theirs too, and the route starts
-# again. Violations that remain after that, or a second stop, send every
-# signal net to be routed again, as the stage did before.
-proc clear_nets {names} {
-  set block [ord::get_db_block]
-  set cleared 0
-  foreach name $names {
-    set net [$block findNet $name]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr cleared
-    }
+# Each route runs in a session of its own on the placed database. The router
+# can stop on a kept cell's pin that the kept wires around it leave without
+# an access point (DRT-1231). On R15's top it did so once, and a second
+# route in the same session kept the stopped pass's state and ended with
+# 4,045 shorts that 50 more passes did not remove. After a stop, a new
+# session also clears the nets of every cell within 3 um of the stopped pin.
+# Violations that remain after that, or a second stop, send every signal net
+# to be routed again, as the stage did before.
+set routed 0
+foreach mode {incremental clear full} {
+  file delete -force $out_dir/5_2_eco_stopped.txt
+  if {$mode eq "clear" && ![file exists $out_dir/5_2_eco_stopped_first.txt]} {
+    continue
   }
-  return $cleared
-}
-proc nets_around {name radius} {
-  set block [ord::get_db_block]
-  set inst [$block findInst $name]
-  if {$inst eq "NULL"} {
-    set inst [$block findInst [string map {\\ {}} $name]]
+  puts "eco: detailed route, $mode"
+  set status [catch {exec env LEVEL=$level DATABASE=$out_dir/5_2_eco_placed.odb ROUTE_MODE=$mode \
+    openroad -no_init -no_splash -exit flow/eco_route.tcl >@ stdout 2>@ stderr}]
+  if {!$status} {
+    set routed 1
+    break
   }
-  if {$inst eq "NULL"} {
-    error "no cell $name to clear around"
-  }
-  set margin [expr {round($radius * [[ord::get_db_tech] getDbUnitsPerMicron])}]
-  set box [$inst getBBox]
-  set names {}
-  foreach other [$block getInsts] {
-    set near [$other getBBox]
-    if {[$near xMax] < [$box xMin] - $margin || [$near xMin] > [$box xMax] + $margin ||
-        [$near yMax] < [$box yMin] - $margin || [$near yMin] > [$box yMax] + $margin} {
-      continue
-    }
-    foreach iterm [$other getITerms] {
-      if {[$iterm getNet] ne "NULL"} {
-        lappend names [[$iterm getNet] getName]
-      }
-    }
-  }
-  return $names
-}
-proc route {iterations} {
-  global report_dir route_log
-  return [catch {tee -variable route_log \
-    "detailed_route -output_drc $report_dir/5_2_eco_drc.rpt -droute_end_iter $iterations -verbose 1"}]
-}
-
-set incremental 0
-if {[route 20]} {
-  set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
-  if {[llength $pins] > 0} {
-    set names [dict keys $touched]
-    foreach {- pin} $pins {
-      set names [concat $names [nets_around [file dirname $pin] 3.0]]
-      puts "eco: the route stopped at $pin, which had no access point"
-    }
-    puts "eco: [clear_nets [lsort -unique $names]] wires removed before the second route"
-    if {![route 20] && [detailed_route_num_drvs] == 0} {
-      set incremental 1
-    }
-  }
-} elseif {[detailed_route_num_drvs] == 0} {
-  set incremental 1
-}
-if {!$incremental} {
-  set all {}
-  foreach net [$block getNets] {
-    lappend all [$net getName]
-  }
-  clear_nets $all
-  if {[route 64]} {
-    error "detailed route stopped, see the log"
+  if {$mode eq "incremental" && [file exists $out_dir/5_2_eco_stopped.txt]} {
+    file rename -force $out_dir/5_2_eco_stopped.txt $out_dir/5_2_eco_stopped_first.txt
   }
 }
-puts "eco: [expr {$incremental ? "only the touched nets were" : "every signal net was"}] routed again"
-set violations [detailed_route_num_drvs]
-if {$violations > 0} {
-  write_db $out_dir/5_2_eco_violations.odb
-  error "$violations routing violations are left, see $report_dir/5_2_eco_drc.rpt"
+if {!$routed} {
+  error "no detailed route of the ECO database succeeded, see the log"
 }
-if {![design_is_routed]} {
-  error "some nets are not routed"
-}
-check_placement
-global_connect
-check_supplies
-
-write_db $out_dir/5_2_eco.odb
-
-# REPORTS
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $out_dir/5_2_eco.spef
-foreach corner [dict keys $corner_tags] {
-  read_spef -corner $corner $out_dir/5_2_eco.spef
-}
-report_stage 5_2_eco
