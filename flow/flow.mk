@@ -69,7 +69,7 @@ $(1)-route: $(1)-groute
 
 $(1)-eco: $(1)-route
 	$$(STAGE) $(2)/eco --inputs build/$(2)/5_route.odb build/$(2)/5_route.spef $(call flow_inputs,$(2)) \
-	  flow/eco.tcl flow/eco_route.tcl flow/tile_clock_tree.tcl \
+	  flow/eco.tcl flow/tile_clock_tree.tcl \
 	  --outputs build/$(2)/5_2_eco.odb --log build/$(2)/logs/5_2_eco.log \
 	  -- env LEVEL=$(2) $$(OPENROAD) flow/eco.tcl
 
