@@ -50,7 +50,7 @@ check-reset: tile-final top-final
 
 check-vt: tile-final top-final
 	tests/vt_shares.py eid_tile build/eid_tile/6_final.odb
-	tests/vt_shares.py eid_top build/eid_top/6_final.odb
+	tests/vt_shares.py eid_top build/eid_top/6_final.odb --tile build/eid_tile/6_final.odb
 
 # Both levels' final netlists, each tile copy with its own parasitics.
 check-flat: tile-final top-final

@@ -16,7 +16,7 @@ TILE_VIEWS = $(call view_files,eid_tile)
 # on extracted wires (eco), or from leakage recovery (leakage), which runs on
 # the routed database or the ECO round's.
 final_from_eid_tile = leakage
-final_from_eid_top = eco
+final_from_eid_top = leakage
 leakage_from_eid_tile = route
 leakage_from_eid_top = eco
 stage_out = $(if $(filter eco,$(1)),5_2_eco,$(if $(filter leakage,$(1)),5_3_leakage,5_route)).odb
@@ -75,7 +75,7 @@ $(1)-eco: $(1)-route
 
 $(1)-leakage: $(1)-$(leakage_from_$(2))
 	$$(STAGE) $(2)/leakage --inputs build/$(2)/$(call leakage_db,$(2)) build/$(2)/$(basename $(call leakage_db,$(2))).spef \
-	  $(call flow_inputs,$(2)) flow/leakage.tcl \
+	  $(call flow_inputs,$(2)) constraints/$(2).shift.sdc flow/leakage.tcl \
 	  --outputs build/$(2)/5_3_leakage.odb --log build/$(2)/logs/5_3_leakage.log \
 	  -- env LEVEL=$(2) DATABASE=build/$(2)/$(call leakage_db,$(2)) $$(OPENROAD) flow/leakage.tcl
 

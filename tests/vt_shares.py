@@ -78,25 +78,20 @@ def masters_from_netlist(path, level):
     return counts, ""
 
 
-def main():
-    parser = argparse.ArgumentParser(description="Vt shares of the standard cells of one level.")
-    parser.add_argument("level", choices=["eid_tile", "eid_top"])
-    parser.add_argument("design", help="OpenROAD database (.odb) or Verilog netlist of the level")
-    arguments = parser.parse_args()
-    path = Path(arguments.design)
-
+def load(path, level):
     if not path.is_file():
         check(f"file {path}", False, "not found")
-        finish()
+        return None
     if path.suffix == ".odb":
         counts, problem = masters_from_database(path)
     else:
-        counts, problem = masters_from_netlist(path, arguments.level)
+        counts, problem = masters_from_netlist(path, level)
     if counts is None:
         check(f"cells of {path}", False, str(problem))
-        finish()
+    return counts
 
-    # CLASSES
+
+def classify(counts):
     flavours = Counter()
     left_out = Counter()
     unknown = Counter()
@@ -110,23 +105,64 @@ def main():
             flavours[FLAVOURS[standard[1]]] += count
         else:
             unknown[master] += count
-    total = sum(flavours.values())
+    return flavours, left_out, unknown
 
-    # SHARES
-    print(f"{arguments.level}, {path}")
-    print(f"counted: {total} standard cells (logic, flops, clock gates, buffers and tie cells)")
-    print(f"left out: {', '.join(f'{count} {name}' for name, count in sorted(left_out.items())) or 'nothing'}")
+
+def judge(name, flavours):
+    total = sum(flavours.values())
+    print(f"\n{name}")
     print(f"{'flavour':8} {'cells':>8} {'share':>7}")
     shares = {}
     for flavour in ["RVT", "LVT", "SLVT"]:
         shares[flavour] = 100.0 * flavours[flavour] / total if total else 0.0
         print(f"{flavour:8} {flavours[flavour]:8d} {shares[flavour]:6.1f}%")
+    check(f"{name}: standard cells found", total > 0, f"{total} counted")
+    check(f"{name}: SLVT at most {SLVT_LIMIT:.0f}%", total > 0 and shares["SLVT"] <= SLVT_LIMIT, f"{shares['SLVT']:.1f}%")
+    check(f"{name}: RVT at least {RVT_LIMIT:.0f}%", total > 0 and shares["RVT"] >= RVT_LIMIT, f"{shares['RVT']:.1f}%")
 
-    check("standard cells found", total > 0, f"{total} counted")
-    check("every standard cell has a known flavour", not unknown,
+
+def describe(level, path, flavours, left_out, unknown):
+    print(f"{level}, {path}")
+    print(f"counted: {sum(flavours.values())} standard cells (logic, flops, clock gates, buffers and tie cells)")
+    print(f"left out: {', '.join(f'{count} {name}' for name, count in sorted(left_out.items())) or 'nothing'}")
+    check(f"{level}: every standard cell has a known flavour", not unknown,
           ", ".join(f"{count} {name}" for name, count in sorted(unknown.items())))
-    check(f"SLVT at most {SLVT_LIMIT:.0f}%", total > 0 and shares["SLVT"] <= SLVT_LIMIT, f"{shares['SLVT']:.1f}%")
-    check(f"RVT at least {RVT_LIMIT:.0f}%", total > 0 and shares["RVT"] >= RVT_LIMIT, f"{shares['RVT']:.1f}%")
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Vt shares of the standard cells of one level, and of the whole block.")
+    parser.add_argument("level", choices=["eid_tile", "eid_top"])
+    parser.add_argument("design", help="OpenROAD database (.odb) or Verilog netlist of the level")
+    parser.add_argument("--tile", help="database or netlist of the tile, which the top needs for the whole block")
+    arguments = parser.parse_args()
+
+    counts = load(Path(arguments.design), arguments.level)
+    if counts is None:
+        finish()
+    flavours, left_out, unknown = classify(counts)
+    describe(arguments.level, arguments.design, flavours, left_out, unknown)
+    own_name = "eid_top own cells" if arguments.level == "eid_top" else "eid_tile"
+    judge(own_name, flavours)
+    if arguments.level == "eid_tile":
+        finish()
+
+    # WHOLE BLOCK
+    # Every tile copy is the same hardened block, so its cells count once per instance.
+    tiles = counts.get("eid_tile", 0)
+    check("eid_top: tile instances found", tiles > 0, f"{tiles} eid_tile")
+    if not arguments.tile:
+        check("eid_top: tile design given", False, "the whole block needs --tile")
+        finish()
+    tile_counts = load(Path(arguments.tile), "eid_tile")
+    if tile_counts is None or tiles == 0:
+        finish()
+    print()
+    tile_flavours, tile_left_out, tile_unknown = classify(tile_counts)
+    describe("eid_tile", arguments.tile, tile_flavours, tile_left_out, tile_unknown)
+    block = Counter(flavours)
+    for flavour, count in tile_flavours.items():
+        block[flavour] += tiles * count
+    judge(f"block (eid_top own cells and {tiles} x eid_tile)", block)
     finish()
 
 
