@@ -22,55 +22,16 @@ if {[info exists ::env(ROUTE_MODE)]} {
   }
 
   # CLEARING
-  if {$mode eq "clear"} {
-    set file [open $out_dir/5_2_eco_stopped_first.txt]
-    set pins [read $file]
-    close $file
-    set margin [expr {round(3.0 * [[ord::get_db_tech] getDbUnitsPerMicron])}]
-    set nets {}
-    foreach pin $pins {
-      set name [file dirname $pin]
-      set inst [$block findInst $name]
-      if {$inst eq "NULL"} {
-        set inst [$block findInst [string map {\\ {}} $name]]
-      }
-      if {$inst eq "NULL"} {
-        error "no cell $name to clear around"
-      }
-      set box [$inst getBBox]
-      foreach other [$block getInsts] {
-        set near [$other getBBox]
-        if {[$near xMax] < [$box xMin] - $margin || [$near xMin] > [$box xMax] + $margin ||
-            [$near yMax] < [$box yMin] - $margin || [$near yMin] > [$box yMax] + $margin} {
-          continue
-        }
-        foreach iterm [$other getITerms] {
-          if {[$iterm getNet] ne "NULL"} {
-            lappend nets [$iterm getNet]
-          }
-        }
-      }
-    }
-    puts "eco: [clear_nets [lsort -unique $nets]] wires around [llength $pins] stopped pins removed"
-  } elseif {$mode eq "full"} {
+  if {$mode eq "full"} {
     puts "eco: [clear_nets [$block getNets]] wires removed, every signal net is routed again"
   } elseif {$mode ne "incremental"} {
-    error "ROUTE_MODE must be incremental, clear or full, not $mode"
+    error "ROUTE_MODE must be incremental or full, not $mode"
   }
 
   # DETAILED ROUTE
   set iterations [expr {$mode eq "full" ? 64 : 20}]
-  if {[catch {tee -variable route_log "detailed_route -output_drc $report_dir/5_2_eco_drc.rpt \
-      -droute_end_iter $iterations -verbose 1"} message]} {
-    set pins {}
-    foreach {- pin} [regexp -all -inline {Pin (\S+) does not have access point} $route_log] {
-      lappend pins $pin
-    }
-    if {[llength $pins] > 0} {
-      set file [open $out_dir/5_2_eco_stopped.txt w]
-      puts $file $pins
-      close $file
-    }
+  if {[catch {detailed_route -output_drc $report_dir/5_2_eco_drc.rpt -droute_end_iter $iterations \
+      -verbose 1} message]} {
     error "detailed route ($mode) stopped: $message"
   }
   set violations [detailed_route_num_drvs]
@@ -271,28 +232,20 @@ write_db $out_dir/5_2_eco_placed.odb
 # DETAILED ROUTE
 # Each route runs in a session of its own on the placed database. The router
 # can stop on a kept cell's pin that the kept wires around it leave without
-# an access point (DRT-1231). On R15's top it did so once, and a second
-# route in the same session kept the stopped pass's state and ended with
-# 4,045 shorts that 50 more passes did not remove. After a stop, a new
-# session also clears the nets of every cell within 3 um of the stopped pin.
-# Violations that remain after that, or a second stop, send every signal net
-# to be routed again, as the stage did before.
+# an access point (DRT-1231). On R15's top it did so in the first pass, and a
+# second route in the same session kept the stopped pass's state and ended
+# with 4,045 shorts. Clearing 3 um around the stopped pin only moved the stop
+# to another pin (R19). A stop, or violations left after 20 passes, send
+# every signal net to be routed again in a new session, as the stage did
+# before.
 set routed 0
-file delete -force $out_dir/5_2_eco_stopped_first.txt
-foreach mode {incremental clear full} {
-  file delete -force $out_dir/5_2_eco_stopped.txt
-  if {$mode eq "clear" && ![file exists $out_dir/5_2_eco_stopped_first.txt]} {
-    continue
-  }
+foreach mode {incremental full} {
   puts "eco: detailed route, $mode"
   set status [catch {exec env LEVEL=$level ROUTE_MODE=$mode \
     openroad -no_init -no_splash -exit flow/eco.tcl >@ stdout 2>@ stderr}]
   if {!$status} {
     set routed 1
     break
-  }
-  if {$mode eq "incremental" && [file exists $out_dir/5_2_eco_stopped.txt]} {
-    file rename -force $out_dir/5_2_eco_stopped.txt $out_dir/5_2_eco_stopped_first.txt
   }
 }
 if {!$routed} {
