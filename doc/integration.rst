@@ -41,8 +41,8 @@ Pins
 Every signal pin is a 0.024 x 0.084 um rectangle on the die edge, M5 on the
 north and south edges and M4 on the west and east edges. Bits of a bus stand
 on a 0.096 um pitch, bit 0 westmost on the north and south edges and
-northmost on the west and east edges. The block has 834 signal pins and no
-supply pins.
+northmost on the west and east edges. The block has 834 signal pins. Its
+supply pins are the M9 straps (Supply grid and bumps).
 
 .. table:: Signal pins (R15)
 
@@ -85,8 +85,9 @@ x = 421.596, 431.580, 441.564, 451.548, 461.628, 471.612, 481.596 and
 Supply grid and bumps
 ---------------------
 
-The top has no supply pins. Its M8 and M9 straps cover the whole die, and
-the chip's bump pads are meant to land on the M9 straps of their own net.
+The top's supply pins are its M9 straps, VDD and VSS, from run R20 on. The
+M8 and M9 straps cover the whole die, and the chip's bump pads are meant to
+land on the M9 straps of their own net.
 Each net's straps repeat every 6 um, with VSS and VDD alternating 3 um apart.
 M9 runs from y = 2.7 to 145.3 um and M8 from x = 2.3 to 922.3 um. Stacked
 vias join the mesh to the tiles' M6 supply pins and the SRAMs' M4 pins.

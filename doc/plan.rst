@@ -821,6 +821,14 @@ SS and FF. At every level SLVT must end at most 25% and RVT at least 35% of
 the cells, counted by our own script. Leakage at TT is recorded before and
 after.
 
+Both levels recover leakage in a stage of their own (``flow/leakage.tcl``)
+between the last routing stage and the final stage: the tile after
+detailed route, the top after the ECO round. It times func and shift at SS
+and FF, and each endpoint keeps the smaller of its slack before and 20 ps of
+setup, and of its hold slack before and zero. It leaves SRAMs, tiles and
+clock drivers alone. ``make check-vt`` counts the tile, the top's own cells
+and the whole block (the top with eight tiles).
+
 RTL freeze
 ----------
 

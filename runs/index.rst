@@ -180,3 +180,33 @@ view and are estimates.
      - 0 (deck)
      - --
      - ``r16_tile_leakage.rst``
+   * - R17
+     - top
+     - analysis of R15's final databases
+     - --
+     - --
+     - -2.5 in flat timing with sign-off's port reference
+     - --
+     - --
+     - --
+     - ``r17_flat_and_clock_analysis.rst``
+   * - R18
+     - top
+     - leakage recovery on R15's ECO database (trial)
+     - -27.0 (from -28.1)
+     - -69.9 (from -77.1)
+     - +4.1 (from -2.5)
+     - --
+     - --
+     - --
+     - ``r18_top_leakage_trial.rst``
+   * - R19
+     - top
+     - ECO round on R15's routed top; placement with regions
+     - +29.4 without regions, -172.8 with them, at placement
+     - --
+     - --
+     - --
+     - ECO route stopped (DRT-1231), 4,045 shorts left
+     - --
+     - ``r19_eco_and_placement_trials.rst``
