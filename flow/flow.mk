@@ -15,11 +15,13 @@ TILE_VIEWS = $(call view_files,eid_tile)
 # A level's final stage starts from its routed database, from the ECO round
 # on extracted wires (eco), or from leakage recovery (leakage), which runs on
 # the routed database or the ECO round's.
+# At the top, a timing round moves the cells of the last setup misses one
+# Vt flavour faster on the ECO round's database (timing).
 final_from_eid_tile = leakage
 final_from_eid_top = leakage
 leakage_from_eid_tile = route
-leakage_from_eid_top = eco
-stage_out = $(if $(filter eco,$(1)),5_2_eco,$(if $(filter leakage,$(1)),5_3_leakage,5_route)).odb
+leakage_from_eid_top = timing
+stage_out = $(if $(filter eco,$(1)),5_2_eco,$(if $(filter leakage,$(1)),5_3_leakage,$(if $(filter timing,$(1)),5_4_timing,5_route))).odb
 final_db = $(call stage_out,$(final_from_$(1)))
 leakage_db = $(call stage_out,$(leakage_from_$(1)))
 
@@ -29,7 +31,7 @@ macro_gds_eid_top = build/eid_tile/6_final.gds
 
 # $(1) target prefix, $(2) level, $(3) extra floorplan inputs, $(4) view stage
 define level_rules
-.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-cts $(1)-groute $(1)-route $(1)-eco $(1)-leakage $(1)-final $(1)-views
+.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-cts $(1)-groute $(1)-route $(1)-eco $(1)-timing $(1)-leakage $(1)-final $(1)-views
 
 $(1)-synth:
 	$$(STAGE) $(2)/synth --inputs 'rtl/*.sv' flow/synth.tcl \
@@ -72,6 +74,12 @@ $(1)-eco: $(1)-route
 	  flow/eco.tcl flow/tile_clock_tree.tcl \
 	  --outputs build/$(2)/5_2_eco.odb --log build/$(2)/logs/5_2_eco.log \
 	  -- env LEVEL=$(2) $$(OPENROAD) flow/eco.tcl
+
+$(1)-timing: $(1)-eco
+	$$(STAGE) $(2)/timing --inputs build/$(2)/5_2_eco.odb build/$(2)/5_2_eco.spef $(call flow_inputs,$(2)) \
+	  flow/timing_eco.tcl \
+	  --outputs build/$(2)/5_4_timing.odb build/$(2)/5_4_timing.spef --log build/$(2)/logs/5_4_timing.log \
+	  -- env LEVEL=$(2) $$(OPENROAD) flow/timing_eco.tcl
 
 $(1)-leakage: $(1)-$(leakage_from_$(2))
 	$$(STAGE) $(2)/leakage --inputs build/$(2)/$(call leakage_db,$(2)) build/$(2)/$(basename $(call leakage_db,$(2))).spef \
