@@ -368,10 +368,9 @@ Open items
 
 These items of the README and ``signoff/pending`` change what the chip sees.
 
-* The top is not signed off. R15 misses setup by 28.1 ps at SS (estimate),
-  hold by 2.5 ps at FF on two scan paths, port skew at one register and slew
-  on five pins of the column bus.
-* The top has not been built on the tile after its leakage recovery (R16).
-  The next full run rebuilds it, and every figure here is to be measured
-  again on that run.
-* R15 made no abstract or timing view of the top.
+* The top is not signed off yet (README, Targets). R20 and R21 rebuilt it
+  with each ring slice's own start register and the outline held fixed.
+  Its clock insertion and supply figures above are R15's until they are
+  measured again on a signed-off run.
+* The top's leakage recovery is in the flow but no full run has carried it.
+* Scan shift writes the SRAMs (Scan). Reload the tables after any scan test.

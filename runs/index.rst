@@ -210,3 +210,23 @@ view and are estimates.
      - ECO route stopped (DRT-1231), 4,045 shorts left
      - --
      - ``r19_eco_and_placement_trials.rst``
+   * - R20
+     - both
+     - ``make signoff`` from a clean checkout; the top's sign-off stopped by hand
+     - +20.0 (tile) at sign-off, -18.7 (top) after the ECO round
+     - -78.9 (top)
+     - +11.8 (tile) at sign-off, +7.5 (top)
+     - 0
+     - 0 (router; tile deck)
+     - 3,807 (tile)
+     - ``r20_clean_make_signoff.rst``
+   * - R21
+     - top
+     - timing round on R20's ECO database, final, sign-off
+     - +7.0 (flow)
+     - 0
+     - +7.5 (flow)
+     - --
+     - 0 (router)
+     - --
+     - ``r21_top_timing_round.rst``
