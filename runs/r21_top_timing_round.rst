@@ -26,7 +26,11 @@ between the ECO round and leakage recovery.
 Sign-off
 --------
 
-SIGNOFF_TEXT
+The whole ``signoff run`` of the top was still running when this record was
+written. LVS had failed on 832 n-wells that reach no tap, first at
+x = 863.16 um (the middle of tile 7), and placement, grid, mutants,
+equivalence, crossings, gate-level simulation, coverage, RTL and the bench
+had passed.
 
 Own checks
 ----------
