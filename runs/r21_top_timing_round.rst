@@ -26,11 +26,59 @@ between the ECO round and leakage recovery.
 Sign-off
 --------
 
-The whole ``signoff run`` of the top was still running when this record was
-written. LVS had failed on 832 n-wells that reach no tap, first at
-x = 863.16 um (the middle of tile 7), and placement, grid, mutants,
-equivalence, crossings, gate-level simulation, coverage, RTL and the bench
-had passed.
+The whole ``signoff run`` of the top (``-j 10 --record``, 63 minutes) gave
+``SIGNOFF FAIL``: 25 checks passed, and lvs, electrical and levels failed.
+
+::
+
+  fail wells: 832 n-wells reach no tap (fill every row): 863.16,64.47 um, 863.16,61.77 um, ...
+  fail slew/func/SS: 2 pins over; worst gen_tile[7].col_data[249]$_DFF_P_/D 0.3616 ns (at most 0.32),
+    gen_tile[0].col_data[103]$_DFF_P_/D 0.3353 ns (at most 0.32)
+  fail eid_tile: no run of its own has judged this GDS
+  SIGNOFF FAIL eid_top (not signed off): 25 passed; failed: lvs, electrical, levels
+
+.. list-table::
+   :header-rows: 1
+
+   * - top
+     - R15
+     - R21
+   * - setup at SS (estimate)
+     - -28.1 ps
+     - +7.0 ps
+   * - hold at FF
+     - -2.5 ps
+     - +0.6 ps
+   * - port skew
+     - 70.4 ps (limit 47.1)
+     - 40.3 ps
+   * - slew over 320 ps
+     - 5 pins
+     - 2 pins
+   * - static IR drop (estimate)
+     - 1.45%
+     - 1.48%
+   * - power (estimate)
+     - 127.5 mW
+     - 77.3 mW
+   * - leakage at TT (estimate)
+     - 1.69 mW
+     - 1.71 mW
+   * - clock arrival at the top's registers, SS / TT / FF
+     - 667.4 / 507.2 / 416.1 ps
+     - 650.5 / 492.7 / 402.7 ps
+   * - DRC, LVS
+     - clean
+     - DRC clean, LVS wells fail
+
+The levels failure belongs to the scratch tree: R21's ``build/`` held R20's
+tile GDS and views without a tile sign-off run of its own, and R20's whole
+tile sign-off passed on that GDS. The n-wells that reach no tap lie inside
+tile 7's outline, where the top places no cell, and the top of R15 passed
+LVS with the same tile structure; the cause was not found. The slew misses
+are the far ends of the column bus again, after every signal net was routed
+again in the ECO round. The power figure differs from R15's mainly in the
+SRAMs' share of the workload and was not looked into.
 
 Own checks
 ----------

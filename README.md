@@ -32,15 +32,18 @@ typical-only SRAM model are estimates. The design is signed off only by a
 `SIGNOFF PASS` of the `signoff` command at both levels. The tile has one
 (R20). The top is not signed off: R20's ECO round left it 18.7 ps short of setup at SS,
 and R21, a timing round by Vt flavour on that database with the final stage
-and a whole `signoff run` of the top, has not finished its sign-off run at the time of this
-commit: LVS fails on 832 n-wells that reach no tap, with placement, grid,
-mutants, equivalence, crossings, gate-level simulation and the bench
-passed (runs/r21_top_timing_round.rst)
+and a whole `signoff run` of the top, gives `SIGNOFF FAIL` with 25 checks passed and
+three failed: LVS (832 n-wells that reach no tap), electrical (slew on two
+column-bus pins) and levels (the scratch tree of R21 had no tile sign-off
+of its own; R20's passed on the same tile GDS). Setup and hold pass at
+every corner in both modes (runs/r21_top_timing_round.rst).
 
 | target | limit | measured | run |
 |---|---|---|---|
 | clock, tile | 941 ps at SS | setup +20.0 ps at SS, hold +11.8 ps at FF over both modes and all corners, after leakage recovery | R20 |
-| clock, top | 941 ps at SS | setup +7.0 ps at SS and hold +7.5 ps at FF by the flow's own timing after the timing round (R20 ECO round: -18.7 ps, SRAM address paths, estimates); sign-off not yet read | R20, R21 |
+| clock, top | 941 ps at SS | setup +7.0 ps at SS, hold +0.6 ps at FF over both modes and all corners at sign-off (estimates, SRAM view typical only); R20's ECO round had left -18.7 ps | R20, R21 |
+| clock port skew, top | 47.1 ps | 40.3 ps at SS | R21 |
+| slew | 320 ps | tile passes; top 2 pins over at SS (worst 362 ps at `gen_tile[7].col_data[249]`) | R20, R21 |
 | flat timing, top with eight tiles | no negative slack | setup +1.1 ps at SS, hold +0.6 ps at FF, both modes; inside a tile +20.0 and +13.7 ps (`make check-flat`) | R21 |
 | latency at four engines | 52 cycles | 48 cycles | bench `test=workload` |
 | crossing interval | 26.5 cycles at most | 26.0 | bench `test=workload` |
@@ -55,11 +58,11 @@ passed (runs/r21_top_timing_round.rst)
 | coverage | 90% of lines and branches | 100% and 100% at both levels | R20 |
 | SLVT share | 25% at most | tile 0.9% after recovery; top 12.5% (own cells), block 3.8% (no recovery at the top yet) | R20 |
 | RVT share | 35% at least | tile 94.9% after recovery; top 58.9% (own cells), block 85.7% | R20 |
-| leakage at TT | recorded before and after recovery | tile 43.6 uW before (R15), 10.5 uW after (R20); top not yet read (R15: 1.69 mW, SRAMs 1.55 mW) before recovery, none after yet; R18 trial 101.7 to 22.9 uW of standard cells (estimate) | R15, R20 |
-| static IR drop | 1% tile, 2% top | tile 0.30%; top not yet read (R15: 1.45% VDD, 1.44% VSS) | R20, R15 |
+| leakage at TT | recorded before and after recovery | tile 43.6 uW before (R15), 10.5 uW after (R20); top 1.71 mW before recovery (mostly the SRAMs' typical-only model, estimate), none after yet; R18 trial 101.7 to 22.9 uW of standard cells (estimate) | R15, R20, R21 |
+| static IR drop | 1% tile, 2% top | tile 0.30%; top 1.48% (estimate) | R20, R21 |
 | layers | tile M1-M6, top M1-M7, M8-M9 power | tile routed on M2-M6, top on M2-M7 | R20 |
-| DRC, LVS | clean | tile clean; top LVS fails on n-well taps (R21), DRC not yet read | R20 |
-| power | estimate | tile 6.09 mW; top not yet read (R15: 127.5 mW) | R20 |
+| DRC, LVS | clean | tile clean; top DRC clean, LVS fails on n-well taps | R20, R21 |
+| power | estimate | tile 6.09 mW; top 77.3 mW with its SRAMs at 71.9 mW (estimate) | R20, R21 |
 
 ## Status
 
@@ -91,9 +94,11 @@ Closed:
   Liberty and SDC once into OpenSTA (tried on R15's databases, 36 of 36).
 
 Open (each sign-off miss stands in `signoff/pending` with its figure):
-- The top's sign-off (R21): LVS finds 832 n-wells that reach no tap, at
-  the centre of the tile row's east end (x = 863 um); the rest of the run
-  was still going when this was written.
+- The top's sign-off (R21, `SIGNOFF FAIL`): LVS finds 832 n-wells that
+  reach no tap, the first at x = 863 um inside tile 7's outline, where the
+  top places no cell (R15's top passed LVS); slew on two far ends of the
+  column bus (362 and 335 ps against 320 ps at SS), which has no planned
+  repeaters. Both stand in `signoff/pending`.
 - The scan-shift simulation of the top fails on one chain of 17 (chain 12,
   769 tile-feed flops, one bit off from cycle 770) on the final netlists
   of R20 and R21; in R15 all 17 passed. The cause is not found.
