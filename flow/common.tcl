@@ -50,6 +50,10 @@ proc bits {name low high} {
 
 # LEVEL SETTINGS
 source flow/$level.tcl
+# Extra arguments of every repair_design call of the level.
+if {![info exists repair_design_args]} {
+  set repair_design_args {}
+}
 
 foreach {corner lib} $macro_libs {
   if {[dict exists $corner_tags $corner]} {
@@ -171,6 +175,67 @@ proc open_stage {db} {
 
 # Setup at the slow corner, hold at the fast one once the tree is built,
 # cell area, and the worst path of each register group.
+# The column bus: each tile feed register's data input traced back through
+# buffers and inverters to the register that drives it. The report gives
+# each level of distance between a stage's driver and its load, and the
+# registers whose longest stage is over the limit.
+proc column_bus_report {file limit} {
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set registers 0
+  set stages 0
+  set longest 0.0
+  set over {}
+  foreach inst [$block getInsts] {
+    if {![regexp {^gen_tile\\\[\d+\\\]\.col_} [$inst getName]] || ![[$inst getMaster] isSequential]} {
+      continue
+    }
+    set load [$inst findITerm D]
+    if {$load eq "NULL" || [$load getNet] eq "NULL"} {
+      continue
+    }
+    incr registers
+    set worst 0.0
+    for {set depth 0} {$depth < 64} {incr depth} {
+      set driver NULL
+      foreach iterm [[$load getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver $iterm
+        }
+      }
+      if {$driver eq "NULL"} {
+        break
+      }
+      lassign [$driver getAvgXY] found x0 y0
+      lassign [$load getAvgXY] found x1 y1
+      set span [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double($dbu)}]
+      incr stages
+      set worst [expr {max($worst, $span)}]
+      set master [[$driver getInst] getMaster]
+      if {![regexp {^(BUF|INV|HB)} [$master getName]]} {
+        break
+      }
+      set load [[$driver getInst] findITerm A]
+    }
+    set longest [expr {max($longest, $worst)}]
+    if {$worst > $limit} {
+      lappend over [format "%s %.1f" [$inst getName] $worst]
+    }
+  }
+  if {$registers == 0} {
+    error "column bus report: no tile feed register (gen_tile\[*\].col_*) was found"
+  }
+  set out [open $file w]
+  puts $out [format "tile feed registers %d, stages %d, longest stage %.1f um, limit %.1f um, over the limit %d" \
+    $registers $stages $longest $limit [llength $over]]
+  foreach line $over {
+    puts $out $line
+  }
+  close $out
+  puts [format "column bus: %d tile feed registers, longest stage %.1f um, %d over %.1f um" \
+    $registers $longest [llength $over] $limit]
+}
+
 proc report_stage {stage} {
   global report_dir path_groups
   set file $report_dir/$stage.rpt

@@ -48,7 +48,7 @@ detailed_placement
 
 # TIMING REPAIR
 estimate_parasitics -placement
-repair_design
+repair_design {*}$repair_design_args
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -160,7 +160,7 @@ if {[$block findInst tile_clk] ne "NULL"} {
 # On extracted wires one net of 111 loads slewed to 385 ps against the limit
 # of 320 (timing-only sign-off run on the ECO database, commit c9bce61), so
 # the stage repairs slew and load, with a margin for the new buffers' wires.
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin 10 -cap_margin 10 {*}$repair_design_args
 
 # TIMING REPAIR
 # The SRAM address paths missed by 8.8 ps of setup and 4.0 ps of hold after

@@ -50,6 +50,15 @@ set apb_region_width 60.0
 set pair_region_width 90.0
 set max_chain_length 800
 
+# REPEATERS
+# Long nets get a repeater at least every 90 um in every design repair. The
+# column bus runs up to 480 um from a ring slice to the farthest tile feed;
+# with the repair's own choice its last stages spanned 117 to 125 um and
+# two tile feed registers slewed to 335 and 362 ps at SS against 320 once
+# routed (R21).
+set repair_design_args {-max_wire_length 90}
+set column_bus_segment_limit 100.0
+
 # CLOCK TREE
 set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}

@@ -9,7 +9,7 @@ global_route -verbose -congestion_iterations 100 \
 
 # TIMING REPAIR
 estimate_parasitics -global_routing
-repair_design
+repair_design {*}$repair_design_args
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
 global_route -start_incremental

@@ -31,7 +31,7 @@ if {[info exists ::env(STOP_AFTER_GLOBAL)]} {
 # DESIGN REPAIR
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
-repair_design
+repair_design {*}$repair_design_args
 
 # DETAILED PLACEMENT
 detailed_placement
@@ -47,6 +47,13 @@ global_connect
 check_supplies
 
 write_db $out_dir/3_place.odb
+
+# COLUMN BUS
+# Each tile feed register's data input is traced back through its repeaters
+# to the ring slice's register, and the longest stage is reported.
+if {[info exists column_bus_segment_limit]} {
+  column_bus_report $report_dir/3_column_bus.rpt $column_bus_segment_limit
+}
 
 # REPORTS
 estimate_parasitics -placement

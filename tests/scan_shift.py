@@ -220,6 +220,21 @@ def main():
     work = ROOT / "build/own/scan" / arguments.level
     work.mkdir(parents=True, exist_ok=True)
 
+    # The simulation has no cell delays, so a flop whose clock passes more
+    # tree buffers than its neighbour's can see the neighbour's new value in
+    # the same time step. Chain 12 of the top read one bit off from cycle 770
+    # on the final netlists of R20 and R21, while sign-off's shift-mode hold
+    # passed. A copy of the sequential models gives the outputs of flops and
+    # latches 10 ps (the models' time precision), so that every clock edge
+    # of a time step comes first. The clock gates' outputs keep no delay.
+    sequential = work / CELL_FILES[3]
+    text, count = re.subn(r"^(\s*)buf \((QN?), ", r"\1buf #0.01 (\2, ",
+                          cell_files[3].read_text(), flags=re.M)
+    if count == 0:
+        stop("cell models", f"no flop or latch output found in {cell_files[3]}")
+    sequential.write_text(text)
+    cell_files[3] = sequential
+
     # Icarus cannot parse the SRAM model's specify block, and the simulation
     # has no delays, so the block is dropped from a copy.
     if arguments.level == "eid_top":
