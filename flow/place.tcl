@@ -15,7 +15,19 @@ source flow/scan_stitch.tcl
 scan_stitch
 unset_dont_touch [get_nets scan_en]
 check_constrained
+
+# UNIT ANCHORS
+# Where the level asks for it, units' registers are held at their planned
+# places for the incremental placement (flow/unit_anchors.tcl).
+set anchored {}
+if {[info exists unit_anchors] && $unit_anchors} {
+  source flow/unit_anchors.tcl
+  set anchored [anchor_units]
+}
 global_placement -incremental -timing_driven -routability_driven -density $place_density
+if {[llength $anchored] > 0} {
+  release_units $anchored
+}
 
 # The CI run stops here, once the cells are legal.
 if {[info exists ::env(STOP_AFTER_GLOBAL)]} {

@@ -94,3 +94,32 @@ of ``043861a`` and, for the Vt shares, of ``1f09344``:
 * Scan shift fails one chain of 17: chain 12 (769 tile-feed flops) reads
   one bit off from cycle 770, 65 of 128 bits wrong. R20's final netlist
   fails the same way; all chains passed in R15. The cause is not found.
+
+Causes, found afterwards from R21's databases
+---------------------------------------------
+
+* LVS wells. The 832 n-wells are the n-well stripes of all eight tiles
+  (about 104 a tile; the first listed are at tile 7's centre line,
+  x = 863.16 um). The tile of R20 has 832 tap cells of
+  ``TAPCELL_ASAP7_75t_R``, and the top's own 8,196 tap cells are
+  ``TAPCELL_ASAP7_75t_L``. Sign-off counts as taps the tap cells of masters
+  that the top's database uses, so at the top the tile's taps were not
+  taps. The tile's routed database before recovery (``5_route.odb``) has
+  ``TAPCELL_ASAP7_75t_L``: leakage recovery as run in R20 moved the tap
+  cells to RVT with the logic. The recovery script of ``f9c5548`` skips tap,
+  fill and decap cells, so the tile keeps the top's tap master; R22 is the
+  first full run with it.
+* Scan chain 12. With each flop's and latch's output given 10 ps in the
+  simulation (the models' time precision), R21's final netlists pass all
+  17 chains of the top (42 checks, 1,011 s), and the tile's 7 chains pass
+  in 24 s. Without it, a flop whose clock passes more zero-delay tree
+  buffers than its neighbour's took the neighbour's new value in the same
+  time step. Sign-off's shift-mode hold passed on the same netlist, so the
+  miss was the simulation's, not the design's. The check with the change
+  fails on a bad input: a tile chain list one flop short gives
+  ``shift chain 3: FAIL 689 flops, true, 128 bits checked, 67 wrong``.
+* Slew. The two pins are tile feed registers at the far ends of the
+  column bus. Their last stages are a BUFx3 driving about 126 um (tile 7) and
+  119 um (tile 0) from driver to load; 1,717 of the 2,648 tile feed registers have a
+  stage over 100 um. Every design repair at the top now puts a repeater at
+  least every 90 um, and placement reports the longest stage.
