@@ -171,8 +171,8 @@ run and passed is kept in the README's list of what is open.
      - Both banks' ratio bins go to every ring slice, and each ring slice
        keeps its own copy of the start register to pick between them
        (specification, RTL freeze).
-     - The bench, coverage and mutants on the change, and the top's timing in
-       the next full run.
+     - The bench, coverage and mutants on the change (pass), and the top's
+       timing: port skew 40.3 ps and setup +7.0 ps at SS in R21.
    * - R15
      - medium
      - During scan shift the SRAMs' chip and write enables follow flops on the
@@ -181,3 +181,23 @@ run and passed is kept in the README's list of what is open.
      - Not changed in the RTL. The integration notes require a reset and a
        table reload after any scan test.
      - Open: no test shows the tables intact after a shift.
+   * - R16
+     - medium
+     - The column bus runs up to 480 um from a ring slice to the farthest
+       tile feed register. The design repair chose its own stages, the last
+       ones 119 and 126 um long at the far ends, and once routed two tile
+       feed registers slewed to 335 and 362 ps at SS against 320 ps (R21).
+     - Every design repair at the top puts a repeater at least every 90 um,
+       and placement reports the longest stage to each tile feed register
+       (specification, Timing budgets).
+     - Placement's column-bus report (R22: longest stage 91.1 um) and the
+       top's electrical check in sign-off.
+   * - R17
+     - high
+     - Leakage recovery moved the tile's tap cells to RVT with its logic.
+       The top uses the LVT tap, and its LVS takes as taps only the masters
+       that the top itself uses, so every n-well of the eight tiles reached
+       no tap (832, R21).
+     - Recovery leaves tap, fill and decap cells alone, so both levels keep
+       one tap master (specification, Vt and leakage).
+     - The top's LVS in sign-off.

@@ -805,7 +805,11 @@ Timing budgets
 * The long path is the column bus from a ring slice's read register to the
   farthest tile feed register, about 610 um. It has a whole cycle and nothing
   else. If placed timing misses, a stage goes in the middle of each half,
-  using the latency margin.
+  using the latency margin. Every design repair at the top puts a repeater
+  at least every 90 um, and placement reports the longest stage from a ring
+  slice to each tile feed register: in R21 the repair's own stages of 119
+  and 126 um at the far ends slewed to 335 and 362 ps at SS against the
+  320 ps limit.
 * Tile configuration writes ride the column bus from the centre through the
   tile feed registers, so no compute-clock path starts at the west end.
 * The engine's operand select and its adder trees are in separate stages.
@@ -823,10 +827,12 @@ after.
 
 Both levels recover leakage in a stage of their own (``flow/leakage.tcl``)
 between the last routing stage and the final stage: the tile after
-detailed route, the top after the ECO round. It times func and shift at SS
-and FF, and each endpoint keeps the smaller of its slack before and 20 ps of
-setup, and of its hold slack before and zero. It leaves SRAMs, tiles and
-clock drivers alone. ``make check-vt`` counts the tile, the top's own cells
+detailed route, the top after the ECO and timing rounds. It times func and
+shift at SS and FF, and each endpoint keeps the smaller of its slack before
+and 20 ps of setup, and of its hold slack before and zero. It leaves SRAMs,
+tiles and clock drivers alone, and tap, fill and decap cells too: the top's
+LVS takes as taps only the tap master that the top itself uses, so a tile
+whose taps had moved to RVT failed it with every n-well (R21). ``make check-vt`` counts the tile, the top's own cells
 and the whole block (the top with eight tiles).
 
 RTL freeze

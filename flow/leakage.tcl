@@ -233,6 +233,20 @@ proc path_neighbours {pins} {
   return [dict keys $cells]
 }
 
+# The places of the cells on the missing paths, as x y pairs.
+proc path_places {misses} {
+  set places {}
+  foreach miss $misses {
+    foreach pin [lindex $miss 4] {
+      if {[catch {sta::sta_to_db_pin $pin} iterm] || $iterm eq "NULL" || $iterm eq ""} {
+        continue
+      }
+      lappend places {*}[[$iterm getInst] getLocation]
+    }
+  }
+  return $places
+}
+
 proc report_slacks {when slacks} {
   dict for {mode values} $slacks {
     lassign $values wns tns whs ths
@@ -300,8 +314,9 @@ report_leakage before
 
 # Each round moves every cell with more than the threshold of setup slack
 # one flavour up, then takes back those that fell below their floors. An
-# endpoint below its floor then takes back the round's cells near its path,
-# and the whole round if that is not enough. The last threshold runs twice
+# endpoint below its floor then takes back the round's cells on its path's
+# nets, then those within 20, 60 and 180 um of the path, and the whole round
+# if that is not enough. The last threshold runs twice
 # for the cells that its first round moved.
 set round 0
 foreach threshold {400 250 160 100 60 40 28 28} {
@@ -352,6 +367,35 @@ foreach threshold {400 250 160 100 60 40 28 28} {
     }
     if {[llength $kept] == [llength $moved]} {
       break
+    }
+    set moved $kept
+    set misses [endpoint_misses]
+  }
+  # A miss that the path's neighbours don't explain comes from further off,
+  # as through a clock leaf's load: the round's cells near the path go back
+  # in growing circles before the whole round does.
+  foreach radius {20 60 180} {
+    if {[llength $misses] == 0 || [llength $moved] == 0} {
+      break
+    }
+    set centres [path_places $misses]
+    set limit [expr {$radius * [[ord::get_db_tech] getDbUnitsPerMicron]}]
+    set kept {}
+    foreach inst $moved {
+      lassign [$inst getLocation] x y
+      set near 0
+      foreach {cx cy} $centres {
+        if {abs($x - $cx) + abs($y - $cy) <= $limit} {
+          set near 1
+          break
+        }
+      }
+      if {$near} {
+        move $inst -1
+        incr taken_back
+      } else {
+        lappend kept $inst
+      }
     }
     set moved $kept
     set misses [endpoint_misses]

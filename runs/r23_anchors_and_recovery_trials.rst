@@ -1,0 +1,115 @@
+R23: unit anchors and leakage recovery, tried beside R22
+========================================================
+
+Two changes were tried in scratch builds while R22 ran, neither of which
+is in R22's commit: anchors that hold the APB slave and the pair merges at
+their planned places for the incremental placement, and a recovery round
+that takes back cells by distance before it gives up a whole round. Neither
+trial was signed off.
+
+Unit anchors (second attempt at the units' places)
+--------------------------------------------------
+
+R19 held the units with regions in global placement and lost 200 ps at
+placement, since the placer spread the whole design region by region. Here
+the first global placement and the scan stitch run as before; then the
+registers of each unit move, keeping their arrangement, to the box that the
+floorplan check reports against, and stay fixed only for the incremental
+global placement, which pulls each unit's logic after them
+(``flow/unit_anchors.tcl``, ``unit_anchors`` in the level's settings, off in
+the flow). The trial placed the top from R20's floorplan database with the
+flow of ``d60a94e``::
+
+  unit anchors: APB slave, 374 registers moved from centre 333.1 101.0 to 30.5 115.5 um
+  unit anchors: pair merge 0, 356 registers moved from centre 326.7 50.5 to 117.3 14.6 um
+  unit anchors: pair merge 1, 363 registers moved from centre 337.1 17.2 to 346.8 14.6 um
+  unit anchors: pair merge 2, 363 registers moved from centre 578.8 16.8 to 576.3 14.6 um
+  unit anchors: pair merge 3, 371 registers moved from centre 620.5 16.1 to 805.8 14.6 um
+
+.. list-table::
+   :header-rows: 1
+
+   * - top, SS
+     - R22 (no anchors)
+     - anchors
+   * - setup WNS at placement
+     - +8.9 ps
+     - +2.6 ps
+   * - tile outputs to pair merges, at placement
+     - +137.6 ps
+     - +43.1 ps
+   * - merge, at placement
+     - +135.5 ps
+     - +20.7 ps
+   * - standard cells at placement (buffers)
+     - 56,461 (11,160)
+     - 63,698 (18,397)
+   * - setup WNS after the clock tree
+     - -0.1 ps
+     - -106.4 ps
+   * - standard cells after the clock tree (buffers)
+     - 61,313 (15,775)
+     - 67,968 (22,431)
+
+The units stayed at their places, but after the clock tree the worst path
+runs 690 um from ``gen_pair[0].u_merge_pair.capture`` to the enable of
+pair merge 3's compare clock gate, through nine buffers that are already
+SLVT. That register is the sequencer's one ``pair_capture`` strobe, which
+all four pair merges share, and it is what held the pair merges near the
+centre without anchors. The trial was stopped in global routing. Placing
+the merges by the plan needs a capture register for each pair, beside it,
+which is an RTL change (and one that synthesis must not merge back); it was
+not made. This is the second recorded attempt; the item stays open in
+``signoff/pending``.
+
+Leakage recovery by distance
+----------------------------
+
+Recovery at the top moves cells one flavour towards RVT in rounds of falling
+slack thresholds. A cell that falls below its own floor goes back, and an
+endpoint below its floor takes back the round's cells on its path's nets.
+On R21's timing-round database, with the script of ``907cf7b`` (the one in
+R22), one endpoint stayed 0.04 ps under its floor after that, and from the
+third round on every round was undone whole::
+
+  leakage recovery: round 3 undone, 1 endpoints below their floors, ss_func gen_pair[0].u_merge_pair.u_merge.west_select[2]$_DFF_P_/D 6.98 ps (floor 7.02)
+  leakage recovery: round 3, threshold 160 ps:     0 moved up, 4783 taken back, setup 7.0 ps, hold 2.2 ps, 5.5 minutes
+
+Its capture clock runs through a clock gate whose leaf also clocks flops
+that are not on the path, so their pin loads move the path by hundredths of
+a picosecond without being its neighbours. The round now takes back its
+cells within 20, 60 and 180 um of the missing paths, checking after each
+circle, before it undoes the whole round. Both scripts ran on the same
+database (4 threads, the top's standard cells at TT, estimates):
+
+.. list-table::
+   :header-rows: 1
+
+   * - R21's timing-round top
+     - before
+     - ``907cf7b`` (whole rounds undone)
+     - by distance
+   * - leakage at TT, standard cells
+     - 112.37 uW
+     - 73.80 uW
+     - 34.23 uW
+   * - RVT / LVT / SLVT cells
+     - 36,562 / 17,739 / 7,747
+     - 48,818 / 7,048 / 6,182
+     - 54,684 / 5,365 / 1,999
+   * - setup at SS, func
+     - +7.0 ps
+     - +7.0 ps
+     - +7.0 ps
+   * - hold at FF, func
+     - +0.8 ps
+     - +2.2 ps
+     - +6.4 ps
+   * - minutes
+     - --
+     - 85.8
+     - 55.8
+
+Rounds 3 to 8 now keep 3,820, 3,508, 2,136, 520, 65 and 0 cells. The
+change is committed after R22's commit, so R22's top and tile ran the
+earlier script; the next full run carries it.
