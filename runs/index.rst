@@ -230,3 +230,13 @@ view and are estimates.
      - 0 (router)
      - --
      - ``r21_top_timing_round.rst``
+   * - R23
+     - top
+     - unit anchors to global route; leakage recovery by distance on R21's timing-round database
+     - +2.6 at placement, -106.4 after the clock tree (anchors); +7.0 after recovery
+     - -203.9 after the clock tree (anchors)
+     - +6.4 after recovery
+     - --
+     - --
+     - --
+     - ``r23_anchors_and_recovery_trials.rst``
