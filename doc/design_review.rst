@@ -187,11 +187,14 @@ run and passed is kept in the README's list of what is open.
        tile feed register. The design repair chose its own stages, the last
        ones 119 and 126 um long at the far ends, and once routed two tile
        feed registers slewed to 335 and 362 ps at SS against 320 ps (R21).
-     - Every design repair at the top puts a repeater at least every 90 um,
-       and placement reports the longest stage to each tile feed register
+     - Placement puts a repeater at least every 90 um on the column bus
+       alone, and reports the longest stage to each tile feed register
        (specification, Timing budgets).
-     - Placement's column-bus report (R22: longest stage 91.1 um) and the
-       top's electrical check in sign-off.
+     - Placement's column-bus report and the top's electrical check in
+       sign-off. R22 applied the length to every net (longest bus stage
+       91.1 um) and lost 25 ps on the SRAM address paths at global route;
+       the bus-only rule gave a longest stage of 91.0 um on R20's placement
+       with 1,980 repeaters (R23).
    * - R17
      - high
      - Leakage recovery moved the tile's tap cells to RVT with its logic.

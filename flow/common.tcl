@@ -175,6 +175,63 @@ proc open_stage {db} {
 
 # Setup at the slow corner, hold at the fast one once the tree is built,
 # cell area, and the worst path of each register group.
+# The nets of the column bus: from each tile feed register's data input back
+# through buffers and inverters to the register that drives it.
+proc column_bus_nets {} {
+  set block [ord::get_db_block]
+  set nets [dict create]
+  foreach inst [$block getInsts] {
+    if {![regexp {^gen_tile\\\[\d+\\\]\.col_} [$inst getName]] || ![[$inst getMaster] isSequential]} {
+      continue
+    }
+    set load [$inst findITerm D]
+    for {set depth 0} {$depth < 64 && $load ne "NULL" && [$load getNet] ne "NULL"} {incr depth} {
+      set net [$load getNet]
+      dict set nets $net 1
+      set driver NULL
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver $iterm
+        }
+      }
+      if {$driver eq "NULL" || ![regexp {^(BUF|INV|HB)} [[[$driver getInst] getMaster] getName]]} {
+        break
+      }
+      set load [[$driver getInst] findITerm A]
+    }
+  }
+  if {[dict size $nets] == 0} {
+    error "column bus: no tile feed register (gen_tile\[*\].col_*) was found"
+  }
+  return [dict keys $nets]
+}
+
+# Repeaters on the column bus alone: every other signal net is held
+# untouched while the design repair breaks the bus's wires at the given
+# length, so that no other path gains buffers that its timing did not ask
+# for (a repeater every 90 um on every net cost the ring slices' SRAM
+# address paths 25 ps at global route, R22).
+proc column_bus_repeaters {max_length} {
+  set block [ord::get_db_block]
+  set bus [dict create]
+  foreach net [column_bus_nets] {
+    dict set bus $net 1
+  }
+  set held {}
+  foreach net [$block getNets] {
+    if {[dict exists $bus $net] || [$net getSigType] in {POWER GROUND CLOCK} || [$net isDoNotTouch]} {
+      continue
+    }
+    $net setDoNotTouch 1
+    lappend held $net
+  }
+  puts "column bus: [dict size $bus] nets, [llength $held] other nets held"
+  repair_design -max_wire_length $max_length
+  foreach net $held {
+    $net setDoNotTouch 0
+  }
+}
+
 # The column bus: each tile feed register's data input traced back through
 # buffers and inverters to the register that drives it. The report gives
 # each level of distance between a stage's driver and its load, and the

@@ -51,12 +51,13 @@ set pair_region_width 90.0
 set max_chain_length 800
 
 # REPEATERS
-# Long nets get a repeater at least every 90 um in every design repair. The
-# column bus runs up to 480 um from a ring slice to the farthest tile feed;
-# with the repair's own choice its last stages spanned 117 to 125 um and
-# two tile feed registers slewed to 335 and 362 ps at SS against 320 once
-# routed (R21).
-set repair_design_args {-max_wire_length 90}
+# The column bus runs up to 480 um from a ring slice to the farthest tile
+# feed. With the repair's own choice its last stages spanned 117 to 126 um
+# and two tile feed registers slewed to 335 and 362 ps at SS against 320 once
+# routed (R21). Placement puts a repeater at least every 90 um on the bus
+# alone: the same rule on every net (R22) cost the ring slices' SRAM address
+# paths 25 ps at global route.
+set column_bus_repeater_length 90
 set column_bus_segment_limit 100.0
 
 # CLOCK TREE

@@ -44,6 +44,9 @@ if {[info exists ::env(STOP_AFTER_GLOBAL)]} {
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
 repair_design {*}$repair_design_args
+if {[info exists column_bus_repeater_length]} {
+  column_bus_repeaters $column_bus_repeater_length
+}
 
 # DETAILED PLACEMENT
 detailed_placement

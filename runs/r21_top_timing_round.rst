@@ -121,5 +121,5 @@ Causes, found afterwards from R21's databases
 * Slew. The two pins are tile feed registers at the far ends of the
   column bus. Their last stages are a BUFx3 driving about 126 um (tile 7) and
   119 um (tile 0) from driver to load; 1,717 of the 2,648 tile feed registers have a
-  stage over 100 um. Every design repair at the top now puts a repeater at
-  least every 90 um, and placement reports the longest stage.
+  stage over 100 um. R22 puts a repeater at least every 90 um in every
+  design repair at the top, and placement reports the longest stage.

@@ -113,3 +113,26 @@ database (4 threads, the top's standard cells at TT, estimates):
 Rounds 3 to 8 now keep 3,820, 3,508, 2,136, 520, 65 and 0 cells. The
 change is committed after R22's commit, so R22's top and tile ran the
 earlier script; the next full run carries it.
+
+Repeaters on the column bus alone
+---------------------------------
+
+R22 gives every design repair at the top ``-max_wire_length 90``. Its
+placement had the longest column-bus stage at 91.1 um, but 3,490 more
+buffers than R20 at placement (11,160), and at global route the ring
+slices' SRAM address paths missed by 25.1 ps at SS where R20 had +0.4 ps.
+The worst path now passes two pairs of long-wire buffers between the ratio
+bins and the SRAM's address pins.
+
+The flow now holds every other signal net (dont-touch) while one design
+repair with the 90 um length runs, just after placement's own repair, and
+the other repairs take no length. On R20's placed top (``3_place.odb``, no
+length rule), with parasitics estimated from placement::
+
+  column bus: 2648 tile feed registers, longest stage 167.1 um, 1714 over 100.0 um
+  column bus: 2652 nets, 52326 other nets held
+  [INFO RSZ-0038] Inserted 1980 buffers in 1911 nets.
+  column bus: 2648 tile feed registers, longest stage 91.0 um, 0 over 100.0 um
+
+It took 13 s. Its timing at placement and global route was not measured
+here.
