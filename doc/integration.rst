@@ -368,9 +368,9 @@ Open items
 
 These items of the README and ``signoff/pending`` change what the chip sees.
 
-* The top is not signed off yet (README, Targets). R20 and R21 rebuilt it
+* The top is not signed off yet (README, Targets). R20 to R22 rebuilt it
   with each ring slice's own start register and the outline held fixed.
   Its clock insertion and supply figures above are R15's until they are
   measured again on a signed-off run.
-* The top's leakage recovery is in the flow but no full run has carried it.
+* The top's leakage recovery runs in R22 for the first time in a full run.
 * Scan shift writes the SRAMs (Scan). Reload the tables after any scan test.

@@ -230,6 +230,16 @@ view and are estimates.
      - 0 (router)
      - --
      - ``r21_top_timing_round.rst``
+   * - R22
+     - both
+     - ``make signoff`` from a clean checkout of ``907cf7b``
+     - +20.1 (tile) at sign-off; -7.9 (top) after detailed route
+     - -12.5 (top, route)
+     - +11.8 (tile) at sign-off; -19.6 (top, route)
+     - 0
+     - 0 (tile deck)
+     - 3,807 (tile)
+     - ``r22_clean_make_signoff.rst``
    * - R23
      - top
      - unit anchors to global route; leakage recovery by distance on R21's timing-round database
