@@ -133,9 +133,9 @@ Open:
 Tools: the `signoff` command (the project's sign-off), Yosys with
 `read_slang`, OpenROAD, OpenSTA, Verilator, Icarus Verilog, Python 3 and GNU
 make, with the ASAP7 platform under `$FLOW_HOME`. Results go to `build/`.
-The test command, which CI runs, is `make ci`. On a clean clone of commit `63cc98c` with an empty home folder it took
-about 50 minutes at low priority beside a layout run, and closed with
-`ci: 13 passed, 0 failed` (about 20 minutes on an idle machine, R15).
+The test command, which CI runs, is `make ci`. On a clean clone of commit
+`d60a94e` with an empty home folder it closed with `ci: 13 passed, 0 failed`
+in 22 minutes at low priority beside a layout run.
 
 | command | what it does |
 |---|---|
