@@ -136,3 +136,64 @@ length rule), with parasitics estimated from placement::
 
 It took 13 s. Its timing at placement and global route was not measured
 here.
+
+Unit anchors with a capture register for each pair (third attempt)
+------------------------------------------------------------------
+
+The second attempt failed on the one ``pair_capture`` register. In a
+scratch tree the sequencer gave each pair merge a register of its own,
+loaded from the same ``pair_next``, so that the anchors carry each copy
+with its pair (synthesis keeps every register of the RTL, so the four do
+not merge back)::
+
+  -  output logic        pair_capture,
+  +  output logic [3:0]  pair_capture,    // one register for each pair merge
+  ...
+  +  for (genvar p = 0; p < 4; p++) begin : gen_pair_capture
+  +    always_ff @(posedge clk) begin
+  +      if (!rst_n) begin
+  +        pair_capture[p] <= 1'b0;
+  +      end else begin
+  +        pair_capture[p] <= pair_next;
+  +      end
+  +    end
+  +  end
+
+and ``eid_top`` connects ``pair_capture[p]`` to pair merge ``p``. The
+netlist then holds ``gen_pair[0..3].u_merge_pair.capture``. The tree was
+the flow of ``88196d0`` (repeaters on the column bus alone) with
+``unit_anchors`` set, synthesized, floorplanned, placed and given its clock
+tree at the lowest priority beside R22's ECO round, with R22's tile views:
+
+.. list-table::
+   :header-rows: 1
+
+   * - top, SS
+     - R22
+     - second attempt
+     - third attempt
+   * - setup WNS at placement
+     - +8.9 ps
+     - +2.6 ps
+     - -10.7 ps
+   * - standard cells at placement (buffers)
+     - 56,461 (11,160)
+     - 63,698 (18,397)
+     - 60,298 (15,537)
+   * - setup WNS after the clock tree
+     - -0.1 ps
+     - -106.4 ps
+     - 0.0 ps
+   * - hold WNS after the clock tree, FF
+     - -3.2 ps
+     - +3.4 ps
+     - +2.6 ps
+   * - standard cells after the clock tree
+     - 61,313
+     - 67,968
+     - 64,740
+
+The placement miss is a ``clk`` register of the APB slave, the source of a
+drop-count synchronizer (``u_apb_slave.g_drop_sync[6].u_sync.async_in``),
+which the anchors take to the west end with the ``pclk`` registers, 430 um
+from the sequencer that loads it; the clock tree stage's repair closed it.
