@@ -72,12 +72,18 @@ The top
      - place
      - cts
      - groute
+     - route
+     - eco
+     - timing
    * - seconds
      - 124
      - 225
      - 1,494
      - 461
      - 1,172
+     - 3,617
+     - 5,598
+     - 94
 
 .. list-table::
    :header-rows: 1
@@ -103,8 +109,39 @@ The top
    * - standard cells at global route
      - 58,849
      - 63,033
+   * - after detailed route, setup / hold
+     - -18.9 / -28.5 ps
+     - -7.9 / -19.6 ps
+   * - after the ECO round, setup / hold
+     - -18.7 / +7.5 ps
+     - -36.5 / +3.8 ps
+   * - after the timing round, setup / hold
+     - +7.0 / +7.5 ps (R21)
+     - +7.3 / +3.8 ps
+   * - standard cells after the ECO round
+     - 62,048
+     - 66,059
 
 The 90 um rule on every net cost the ring slices' SRAM address paths 25 ps
 at global route: the worst path now passes two pairs of long-wire buffers
 between the ratio bins and the address pins. The flow after R22 applies the
 rule to the column bus alone (R23).
+
+Detailed route came out better than global route had estimated (setup
+-7.9 ps, ring slices +4.1 ps). The ECO round balanced the trees again (top
+flops 635.5 ps, tile flops 639.0 ps at SS), inserted 41 buffers and 1,298
+hold buffers, and touched 5,845 nets. Its incremental route stopped on
+DRT-1231 again, and every signal net was routed again::
+
+  eco: 3028 cells new, resized or moved, 5845 nets touched, 2817 wires removed
+  eco: detailed route, incremental
+  Error: eco.tcl, 61 detailed route (incremental) stopped: DRT-1231
+  eco: 61712 wires removed, every signal net is routed again
+  eco: routed by the full route
+
+After it the worst setup path was a clock-gating check, ``compute_rst_n`` to
+the enable of tile 0's feed data gate, at -36.5 ps. The timing round moved
+42 cells on the nine paths under 5 ps one flavour faster::
+
+  timing eco: round 1, 9 endpoints under 5 ps, 42 cells one flavour faster, setup 7.3 ps at SS
+  timing eco: 42 swaps, setup 7.3 ps at SS, hold 3.8 ps at FF
