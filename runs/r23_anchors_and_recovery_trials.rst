@@ -197,3 +197,44 @@ The placement miss is a ``clk`` register of the APB slave, the source of a
 drop-count synchronizer (``u_apb_slave.g_drop_sync[6].u_sync.async_in``),
 which the anchors take to the west end with the ``pclk`` registers, 430 um
 from the sequencer that loads it; the clock tree stage's repair closed it.
+
+Global route then decided it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - top at global route, SS
+     - R22
+     - third attempt
+   * - setup WNS
+     - -25.1 ps
+     - -106.5 ps (TNS -2,305.3)
+   * - tile outputs to pair merges
+     - +40.9 ps
+     - -106.5 ps
+   * - merge
+     - +70.5 ps
+     - -55.5 ps
+   * - ring slice to SRAM address
+     - -25.1 ps
+     - -36.9 ps
+   * - hold WNS at FF
+     - -3.8 ps
+     - -27.0 ps
+   * - wire length
+     - 1,181,507 um
+     - 1,730,240 um
+   * - routing usage (no overflow in either)
+     - 14.96%
+     - 22.30%
+   * - standard cells (buffers)
+     - 63,033 (17,495)
+     - 69,076 (24,092)
+
+With each pair merge's logic pulled into 90 um of the 28 um south band
+under its tile boundary, the merges' own paths and the tile outputs into
+them lost 100 to 150 ps, and the wires grew by half. The plan's places for
+the merges cost more than the band gives at this clock. This third
+attempt is recorded, the anchors stay off, and the item stands in
+``signoff/pending`` with the floorplan check reporting the units' places.
+The trial was stopped after global route.
