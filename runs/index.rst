@@ -242,9 +242,9 @@ view and are estimates.
      - ``r22_clean_make_signoff.rst``
    * - R23
      - top
-     - unit anchors to global route; leakage recovery by distance on R21's timing-round database
-     - +2.6 at placement, -106.4 after the clock tree (anchors); +7.0 after recovery
-     - -203.9 after the clock tree (anchors)
+     - unit anchors to the clock tree, and with a capture register per pair to global route; leakage recovery by distance on R21's timing-round database
+     - anchors: +2.6 at placement, -106.4 after the clock tree; per-pair capture: 0.0 after the clock tree, -106.5 at global route; +7.0 after recovery
+     - -2,305.3 at global route (per-pair capture)
      - +6.4 after recovery
      - --
      - --

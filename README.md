@@ -112,11 +112,14 @@ Open:
   point (DRT-1231), and every signal net is then routed again; the timing
   round by Vt flavour takes back what that costs (R19, R20, R21).
 - The APB slave and pair merges 0 and 3 are not where the plan puts them.
-  Regions cost 200 ps at placement (R19); anchored registers held them at
-  placement but missed by 106 ps after the clock tree on the one
-  `pair_capture` register that all four pair merges share (R23). A capture
-  register per pair, an RTL change, is not made. The floorplan check
-  reports the units' places without judging them (`signoff/pending`).
+  Three attempts are recorded: regions cost 200 ps at placement (R19);
+  anchored registers missed by 106 ps after the clock tree on the one
+  `pair_capture` register that all four pair merges share (R23); with a
+  capture register per pair (RTL in a scratch tree) they met setup after
+  the clock tree but missed by 106.5 ps at global route, each merge packed
+  into the 28 um south band under its tile boundary (R23). The flow leaves
+  the units where placement puts them, and the floorplan check reports
+  their places without judging them (`signoff/pending`).
 - The top's clock tree: the 5% derate costs 39 to 64 ps on paths whose
   launch and capture part early in a 640 ps tree (R17). A trunk along the
   strip was estimated, not built.
