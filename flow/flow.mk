@@ -83,7 +83,7 @@ $(1)-timing: $(1)-eco
 
 $(1)-leakage: $(1)-$(leakage_from_$(2))
 	$$(STAGE) $(2)/leakage --inputs build/$(2)/$(call leakage_db,$(2)) build/$(2)/$(basename $(call leakage_db,$(2))).spef \
-	  $(call flow_inputs,$(2)) constraints/$(2).shift.sdc flow/leakage.tcl \
+	  $(call flow_inputs,$(2)) constraints/$(2).shift.sdc flow/leakage.tcl flow/slew_takeback.tcl \
 	  --outputs build/$(2)/5_3_leakage.odb --log build/$(2)/logs/5_3_leakage.log \
 	  -- env LEVEL=$(2) DATABASE=build/$(2)/$(call leakage_db,$(2)) $$(OPENROAD) flow/leakage.tcl
 

@@ -414,6 +414,12 @@ foreach threshold {400 250 160 100 60 40 28 28} {
     $round $threshold [llength $moved] $taken_back [worst max] [worst min] [expr {([clock seconds] - $start_time) / 60.0}]]
 }
 
+# SLEW
+# The rounds judge slack, not slew: a driver that fell below its net's
+# slew limit at SS goes back one flavour faster (flow/slew_takeback.tcl).
+source flow/slew_takeback.tcl
+slew_takeback ss_func
+
 set slacks_after [mode_slacks]
 puts "leakage recovery: flavours after [vt_counts]"
 report_slacks after $slacks_after

@@ -9,7 +9,7 @@ global sorter. It is built in ASAP7 for 941 ps (1.0625 GHz) at SS, 0.63 V,
 100 C, as eight identical hardened tiles (`eid_tile`) in a row under a top
 (`eid_top`) that holds the SRAMs, the sequencer, the merge and the APB slave.
 
-![Floorplan of the top in run R21: the eight tiles in a row, the twelve SRAMs
+![Floorplan of the top in run R22: the eight tiles in a row, the twelve SRAMs
 in the north band with the ring slices, sequencer and configuration beside
 them, and the merge in the south band, drawn as the standard cells' density
 without wires](doc/images/eid_top_floorplan.png)
