@@ -23,94 +23,97 @@ are recorded in [runs/](runs/index.rst).
 
 ## Targets
 
-Figures come from the runs named in the last column, recorded in
-[runs/](runs/index.rst). Run R22 is `make signoff SIGNOFF_FLAGS=--record`
-from a clean checkout of commit `907cf7b` (runs/r22_clean_make_signoff.rst);
-R21 is the top's timing round and whole sign-off on R20's database
-(runs/r21_top_timing_round.rst). Figures that rest on the typical-only SRAM
-model are estimates. The design is signed off only by a `SIGNOFF PASS` of
-the `signoff` command at both levels. The tile has one from a clean
-checkout (R20, and again R22). The top is not signed off: R21 gave
-`SIGNOFF FAIL` (LVS, electrical, and levels in its scratch tree), and R22,
-which carries the fixes for all three, had reached the top's ECO round when
-this was written.
+Figures come from run R22 unless the last column says otherwise: `make
+signoff SIGNOFF_FLAGS=--record` from a clean checkout of commit `907cf7b`,
+which did not move during the run (6 h 3 min; runs/r22_clean_make_signoff.rst).
+Figures that rest on the typical-only SRAM model are estimates. The design
+is signed off only by a `SIGNOFF PASS` of the `signoff` command at both
+levels. **The tile is signed off (R22, and R20 before it); the top is not.**
+R22's top gives `SIGNOFF FAIL` with 28 checks passed and one failed:
+slew at SS on 67 pins (worst 342.6 ps against 320 ps), all behind ten
+drivers that the top's leakage recovery had made slower. Setup, hold, port
+skew, LVS, DRC, IR drop and every other check pass. The flow after
+`907cf7b` takes such drivers back within the recovery stage; that is not
+yet in a full run (R24).
 
 | target | limit | measured | run |
 |---|---|---|---|
 | clock, tile | 941 ps at SS | setup +20.1 ps at SS, hold +11.8 ps at FF over both modes and all corners, after leakage recovery | R22 |
-| clock, top | 941 ps at SS | R21: setup +7.0 ps at SS, hold +0.6 ps at FF over both modes (estimates, SRAM view typical only); R22 after detailed route: setup -7.9 ps, hold -19.6 ps before the ECO round | R21, R22 |
-| clock port skew | 47.1 ps | tile 38.2 ps; top 40.3 ps at SS | R22, R21 |
-| slew | 320 ps | tile passes; top 2 pins over at SS in R21 (worst 362 ps at `gen_tile[7].col_data[249]`); R22 has a repeater at least every 90 um (longest column-bus stage 91.1 um at placement) | R21, R22 |
-| flat timing, top with eight tiles | no negative slack | setup +1.1 ps at SS, hold +0.6 ps at FF, both modes; inside a tile +20.0 and +13.7 ps (`make check-flat`) | R21 |
+| clock, top | 941 ps at SS | setup +8.3 ps at SS, hold +6.8 ps at FF over both modes and all corners, after leakage recovery (estimates, SRAM view typical only) | R22 |
+| clock port skew | 47.1 ps | tile 38.2 ps, top 34.8 ps at SS | R22 |
+| slew | 320 ps | tile passes; **top 67 pins over at SS (worst 342.6 ps at `_78252_/A1`)**, behind drivers that recovery slowed; the column bus passes (longest stage 91.1 um at placement) | R22 |
+| flat timing, top with eight tiles | no negative slack | setup +3.1 ps at SS, hold +6.8 ps at FF, both modes; the tile alone +20.1 and +11.8 ps (`make check-flat`) | R22 |
 | latency at four engines | 52 cycles | 48 cycles | bench `test=workload` |
 | crossing interval | 26.5 cycles at most | 26.0 | bench `test=workload` |
 | window engines | 2 to 4, nearest 24,000 cells a tile | 4 | R01 |
 | tile cells | about 24,000 planned; at most 48,000 | 17,927 logic cells by sign-off's count, 22,985 placed | R22 |
-| top cells | about 17,000 plus 12 SRAMs planned; at most 34,000 | 45,301 logic cells at synthesis, 62,048 standard cells after R21's ECO round | R20, R21 |
-| tile utilization | 58% | 57.8% at the floorplan, 106.704 x 56.970 um die (6,079 um2, limit 6,080) | R22 |
+| top cells | about 17,000 plus 12 SRAMs planned; at most 34,000 | 45,301 logic cells by sign-off's count, 66,059 placed standard cells | R22 |
+| tile utilization | 58% | 57.8% at the floorplan, 57.9% at placement; 106.704 x 56.970 um die (6,079 um2, limit 6,080) | R22 |
 | die | strip of about 6.5:1, at most 134,900 um2 | 923.076 x 146.070 um (134,834 um2), 6.3:1 | R22 |
-| channels between tiles | 10 um at most | 8.05 um | R20 (`make check-floorplan`) |
+| channels between tiles | 10 um at most | 8.05 um | R22 (`make check-floorplan`) |
 | global-route overflow | none before detailed routing | none at either level | R22 |
-| mutants | 26 of 30 and 14 of 20 | top 27 and 15, tile 27 and 20 | R07, R20, R22 |
-| coverage | 90% of lines and branches | 100% and 100% at both levels | R20, R22 |
-| SLVT share | 25% at most | tile 0.6% after recovery (recovery stage's count); top 12.5% (own cells), block 3.8% before the top's recovery | R22, R21 |
-| RVT share | 35% at least | tile 95.0% after recovery (recovery stage's count); top 58.9% (own cells), block 85.7% before the top's recovery | R22, R21 |
-| leakage at TT | recorded before and after recovery | tile 33.0 uW before, 6.3 uW after in the recovery stage, 9.0 uW at sign-off (R22); top 1.71 mW before recovery, mostly the SRAMs' typical-only model (estimate, R21); top standard cells 112.4 to 34.2 uW in a trial of the later recovery script (estimate, R23) | R22, R21, R23 |
-| static IR drop | 1% tile, 2% top | tile 0.30%; top 1.48% (estimate) | R22, R21 |
-| layers | tile M1-M6, top M1-M7, M8-M9 power | tile routed on M2-M6, top on M2-M7 | R22, R21 |
-| DRC, LVS | clean | tile clean; top DRC clean, LVS failed on n-well taps in R21 (cause found and fixed, R21 record) | R22, R21 |
-| power | estimate | tile 6.09 mW; top 77.3 mW with its SRAMs at 71.9 mW (estimate) | R22, R21 |
+| mutants | 26 of 30 and 14 of 20 | top 27 and 15, tile 27 and 20 | R22 |
+| coverage | 90% of lines and branches | 100% and 100% at both levels | R22 |
+| SLVT share | 25% at most | tile 0.6%, top's own cells 2.8%, block 1.2% after recovery (`make check-vt`) | R22 |
+| RVT share | 35% at least | tile 95.0%, top's own cells 90.0%, block 93.7% after recovery | R22 |
+| leakage at TT | recorded before and after recovery | tile standard cells 33.0 to 6.3 uW, 9.0 uW at sign-off; top standard cells 120.1 to 33.3 uW (estimate); top at sign-off 1.59 mW, almost all the SRAMs' typical-only model (estimate) | R22 |
+| static IR drop | 1% tile, 2% top | tile 0.30%; top 1.48% (estimate) | R22 |
+| layers | tile M1-M6, top M1-M7, M8-M9 power | tile routed on M2-M6, top on M2-M7 | R22 |
+| DRC, LVS | clean | clean at both levels | R22 |
+| power | estimate | tile 6.09 mW; top 125.9 mW with its SRAMs at 120.5 mW (estimate) | R22 |
 
 ## Status
 
 Closed:
 - Specification, interface, review table (rows R1 to R17) and the notes for
-  chip integration (doc/integration.rst, R15's figures where later runs have
-  none).
+  chip integration (doc/integration.rst; R22's sign-off figures, R15's
+  where no later run measured them).
 - RTL of both levels at full size, four window engines, frozen at commit
   `1c0372f` with two later changes listed in the specification (RTL freeze):
-  a simulation-only assertion, and each ring slice's own start register,
-  which took the top's R15 setup and port-skew misses away.
+  a simulation-only assertion, and each ring slice's own start register.
 - Reference model and self-checking bench: eleven runs pass on the RTL at
   two, three and four engines. Coverage (100% of lines and branches at both
-  levels) and mutants run in CI.
+  levels) and mutants run in CI and in sign-off.
 - Scan: every flop but the synchronizers' first stages on a chain, stitched
   by location, 7 chains per tile threaded through the eight tiles and 10 at
-  the top, with a shift simulation through every chain of both final
-  netlists (`make check-scan`). Its flop and latch outputs take 10 ps, since
-  with none a zero-delay race shifted chain 12 of R20's and R21's tops by
-  one bit; with them R21's netlists pass all 17 chains.
+  the top; the shift simulation passes through all chains of both R22
+  netlists (`make check-scan`). Its flop and latch outputs take 10 ps: with
+  none, a zero-delay race shifted chain 12 of R20's and R21's tops by one
+  bit.
 - The outline is held fixed from the specification's outline table, and
   both levels are at their locked die-area caps.
-- The tile: `SIGNOFF PASS` from a clean checkout in R20 and R22, after
-  leakage recovery (RVT 95.0%, TT leakage 9.0 uW in R22).
-- The causes of R21's top misses: the tile's recovery had moved its tap
-  cells to RVT, which the top's LVS does not take as taps (recovery now
-  leaves tap, fill and decap cells alone); the column bus's last stages ran
-  119 to 126 um (the bus now gets a repeater at least every 90 um). R22
-  carries both.
-- Own checks run by `make signoff` on both levels' final netlists: scan
-  shift, four-state reset simulation from all-X and random starts, Vt
-  shares, flat timing with each tile's parasitics and sign-off's port
-  reference (R17), and the floorplan rules. Each was seen to fail on a bad
-  input.
+- The tile: `SIGNOFF PASS` from a clean checkout in R22 (and R20), after
+  leakage recovery.
+- The top's misses of R21: LVS (the tile's recovery had moved its tap cells
+  to a master the top does not use; recovery now leaves tap, fill and decap
+  cells alone) and slew on the column bus (a repeater at least every 90 um).
+  Both pass in R22.
+- Leakage recovery at both levels in a full run (R22), with the Vt mix met
+  at every level, and timing met after it at SS and FF in both modes.
+- Own checks run by `make signoff` on both levels' final netlists, all
+  passing in R22: scan shift, four-state reset simulation from all-X and
+  random starts, Vt shares, flat timing with each tile's parasitics and
+  sign-off's port reference, and the floorplan rules. Each was seen to fail
+  on a bad input.
 - `make handoff` builds the views for chip integration and reads every
-  Liberty and SDC once into OpenSTA (tried on R15's databases, 36 of 36).
+  Liberty and SDC once into OpenSTA (36 of 36 on R22's databases; the top's
+  views are of a top that is not signed off).
 
 Open:
-- The top's sign-off. R22 was in the top's ECO round when this was written.
-- Leakage recovery at the top runs in R22 for the first time in a full
-  run, with the script of `907cf7b`, which undoes a whole round when one
-  endpoint stays under its floor; on R21's database it took the top's
-  standard cells from 112.4 to 73.8 uW in 86 minutes, and the later script,
-  which takes cells back by distance first, to 34.2 uW in 56 minutes (R23,
-  estimates). The next full run carries the later one.
-- In R22 the 90 um repeater rule applies to every net at the top and cost
-  the SRAM address paths 25 ps at global route; the flow now applies it to
-  the column bus alone (R23), not yet in a full run.
+- **The top's sign-off** (R22, `SIGNOFF FAIL`, `signoff/pending`): slew on
+  67 pins behind ten drivers that leakage recovery made slower. Recovery
+  now takes back, one flavour faster, every driver of a pin over its slew
+  limit at SS; on R22's recovered top that cleared all 67 with ten cells
+  and left setup and hold as they were (R24). No full run has carried it,
+  so there is no release.
+- Later flow changes, not yet in a full run: the 90 um repeater rule on the
+  column bus alone, since on every net it cost the SRAM address paths 25 ps
+  at global route in R22 (detailed route then gave them back); recovery
+  that takes cells back by distance before undoing a round (R23: the top's
+  standard cells to 34.2 uW instead of 73.8 on R21's database).
 - The ECO round's incremental route stops on a kept pin without an access
-  point (DRT-1231), and every signal net is then routed again; the timing
-  round by Vt flavour takes back what that costs (R19, R20, R21).
+  point (DRT-1231), and every signal net is then routed again (R19 to
+  R22); the timing round by Vt flavour takes back what that costs.
 - The APB slave and pair merges 0 and 3 are not where the plan puts them.
   Three attempts are recorded: regions cost 200 ps at placement (R19);
   anchored registers missed by 106 ps after the clock tree on the one
@@ -128,8 +131,8 @@ Open:
   reload after any scan test.
 - The top is 2.6 times its first estimate of cells, because of the tile
   feeds' and merges' registers (specification, Size).
-- No release is made: the top is not signed off, and `signoff/pending`
-  holds an own row.
+- Release 1.0 is not made: the top is not signed off, and
+  `signoff/pending` holds rows, so `signoff run --release` was not run.
 
 ## Using it
 
