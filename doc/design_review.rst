@@ -204,3 +204,14 @@ run and passed is kept in the README's list of what is open.
      - Recovery leaves tap, fill and decap cells alone, so both levels keep
        one tap master (specification, Vt and leakage).
      - The top's LVS in sign-off.
+   * - R18
+     - high
+     - Leakage recovery judged setup and hold at every endpoint but not
+       slew. It left ten drivers one flavour slower with 67 pins behind
+       them over the 320 ps limit at SS (worst 342.6 ps), the top's only
+       sign-off miss in R22.
+     - Recovery ends by moving every driver of a pin over its slew limit at
+       SS one flavour faster until none is over (specification, Vt and
+       leakage).
+     - On R22's recovered top it cleared all 67 pins with ten cells (R24);
+       the top's electrical check in the next full run.

@@ -833,7 +833,12 @@ shift at SS and FF, and each endpoint keeps the smaller of its slack before
 and 20 ps of setup, and of its hold slack before and zero. It leaves SRAMs,
 tiles and clock drivers alone, and tap, fill and decap cells too: the top's
 LVS takes as taps only the tap master that the top itself uses, so a tile
-whose taps had moved to RVT failed it with every n-well (R21). ``make check-vt`` counts the tile, the top's own cells
+whose taps had moved to RVT failed it with every n-well (R21). A round
+that leaves an endpoint under its floor takes back its cells on the path's
+nets, then within 20, 60 and 180 um of the path, before it undoes the whole
+round. Last, every driver of a pin over its slew limit at SS moves one
+flavour faster until none is over: recovery judged slack only, and in R22
+it left 67 pins over 320 ps behind ten slower drivers. ``make check-vt`` counts the tile, the top's own cells
 and the whole block (the top with eight tiles).
 
 RTL freeze

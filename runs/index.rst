@@ -232,13 +232,13 @@ view and are estimates.
      - ``r21_top_timing_round.rst``
    * - R22
      - both
-     - ``make signoff`` from a clean checkout of ``907cf7b``
-     - +20.1 (tile) at sign-off; -7.9 (top) after detailed route
-     - -12.5 (top, route)
-     - +11.8 (tile) at sign-off; -19.6 (top, route)
+     - ``make signoff`` from a clean checkout of ``907cf7b``: tile SIGNOFF PASS, top SIGNOFF FAIL (slew on 67 pins)
+     - +20.1 (tile), +8.3 (top) at sign-off
      - 0
-     - 0 (tile deck)
-     - 3,807 (tile)
+     - +11.8 (tile), +6.8 (top) at sign-off
+     - 0
+     - 0 at both levels
+     - 3,807 (tile), 9,049 (top)
      - ``r22_clean_make_signoff.rst``
    * - R23
      - top
@@ -250,3 +250,13 @@ view and are estimates.
      - --
      - --
      - ``r23_anchors_and_recovery_trials.rst``
+   * - R24
+     - top
+     - slew take-back on R22's recovered top, final stage, sign-off
+     - +8.3 (flow)
+     - 0
+     - +6.8 (flow)
+     - --
+     - --
+     - --
+     - ``r24_top_slew_takeback.rst``
