@@ -12,7 +12,9 @@ interface, and the constraints in Russellite-EID timing constraints.
 
 Figures come from run R15 (``make signoff`` from a clean checkout of commit
 ``7ca1058``), read from its final database and parasitics or from its
-sign-off reports. Figures that rest on the SRAM's typical-only timing model
+sign-off reports, except where a table names run R22 (``make signoff`` from
+a clean checkout of ``907cf7b``), whose sign-off figures are gathered under
+Sign-off figures of R22. Figures that rest on the SRAM's typical-only timing model
 are marked as estimates. The outline is held fixed in the flow (Russellite-EID
 specification, Floorplan), so later runs keep it.
 
@@ -363,14 +365,39 @@ derate instead of 5%. These figures of R15 rest on it and are estimates:
 * the IR drop of 1.45% on VDD and 1.44% on VSS, whose worst points are at
   the SRAMs
 
+Sign-off figures of R22
+-----------------------
+
+From the sign-off reports of R22. The top of R22 is not signed off (slew at
+SS on 67 pins, Open items); its other checks pass.
+
+.. table:: Sign-off figures (R22; the top's rest on the SRAM's typical-only model and are estimates)
+
+   ==========================================  =======================  =======================
+   figure                                      ``eid_tile``             ``eid_top``
+   ==========================================  =======================  =======================
+   setup slack at SS, both modes               +20.1 ps                 +8.3 ps
+   hold slack at FF, both modes                +11.8 ps                 +6.8 ps
+   port skew against the mean (limit 47.1 ps)  38.2 ps                  34.8 ps
+   ``clk`` mean arrival, SS / TT / FF          251.2 / 183.3 / 145.8 ps 641.5 / 484.9 / 395.8 ps
+   ``pclk`` mean arrival, SS / TT / FF         --                       365.0 / 283.3 / 239.2 ps
+   static IR drop, worst rail                  0.30%                    1.48% (10.4 mV)
+   power at TT, sign-off workload              6.09 mW                  125.9 mW (SRAMs 120.5 mW)
+   leakage at TT                               9.0 uW                   1.59 mW
+   placed standard cells                       22,985                   66,059
+   ==========================================  =======================  =======================
+
+The chip's clock tree should treat each clock pin as a sink with the top's
+mean register arrival of this table, 641.5 ps for ``clk`` and 365.0 ps for
+``pclk`` at SS, which is also the reference of the port budgets.
+
 Open items
 ----------
 
 These items of the README and ``signoff/pending`` change what the chip sees.
 
-* The top is not signed off yet (README, Targets). R20 to R22 rebuilt it
-  with each ring slice's own start register and the outline held fixed.
-  Its clock insertion and supply figures above are R15's until they are
+* The top is not signed off yet (README, Targets): R22 fails slew at SS on
+  67 pins behind drivers that leakage recovery made slower. The detailed
+  clock insertion, supply and port tables above are R15's until they are
   measured again on a signed-off run.
-* The top's leakage recovery runs in R22 for the first time in a full run.
 * Scan shift writes the SRAMs (Scan). Reload the tables after any scan test.

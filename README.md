@@ -65,7 +65,7 @@ yet in a full run (R24).
 ## Status
 
 Closed:
-- Specification, interface, review table (rows R1 to R17) and the notes for
+- Specification, interface, review table (rows R1 to R18) and the notes for
   chip integration (doc/integration.rst; R22's sign-off figures, R15's
   where no later run measured them).
 - RTL of both levels at full size, four window engines, frozen at commit
