@@ -165,7 +165,8 @@ R16 moves the view's figures by less than 0.3 ps.
 
 The chip's clock tree should treat each clock pin as a sink with the mean
 insertion delay of the top's registers, 667.4 ps for ``clk`` and 346.1 ps
-for ``pclk`` at SS. That mean is also the reference of the port budgets, so
+for ``pclk`` at SS in R15 (641.5 and 365.0 ps in R22, Sign-off figures of
+R22). That mean is also the reference of the port budgets, so
 the chip's flops on the column, candidate and APB interfaces must be
 balanced against it. Sign-off keeps every port register within 47.1 ps of
 the mean. In R15 one register misses, ``u_sequencer.start_q`` at 70.4 ps.
