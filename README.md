@@ -140,7 +140,7 @@ Tools: the `signoff` command (the project's sign-off), Yosys with
 `read_slang`, OpenROAD, OpenSTA, Verilator, Icarus Verilog, Python 3 and GNU
 make, with the ASAP7 platform under `$FLOW_HOME`. Results go to `build/`.
 The test command, which CI runs, is `make ci`. On a clean clone of commit
-`c4168f6` with an empty home folder it closed with `ci: 13 passed, 0 failed`
+`b17d95a` with an empty home folder it closed with `ci: 13 passed, 0 failed`
 in 25 minutes at the lowest priority beside a layout run.
 
 | command | what it does |
