@@ -252,7 +252,7 @@ view and are estimates.
      - ``r23_anchors_and_recovery_trials.rst``
    * - R24
      - top
-     - slew take-back on R22's recovered top, final stage, sign-off
+     - slew take-back on R22's recovered top, final stage, sign-off: every design check passes, record fails on the scratch tree's R21 figures
      - +8.3 (flow)
      - 0
      - +6.8 (flow)

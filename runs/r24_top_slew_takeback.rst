@@ -25,3 +25,25 @@ GDS with the ten cells' new masters.
 
 This is not a clean ``make signoff``: the step ran as a script outside make,
 on R22's database, with the take-back script of the commit after R22's.
+
+The top's whole sign-off on that database (18:01 to 19:07 UTC)::
+
+  PASS  lvs          7 of 7 items passed, 763 s
+  PASS  drc          3 of 3 items passed, 1985 s
+  PASS  electrical   13 of 13 items passed, 2526 s
+  PASS  slack        36 of 36 items passed, 2527 s
+  FAIL  record       17 of 19 items passed, 0 s
+          fail cell_area_um2: 9048.5, recorded as 8296.6 (within 166)
+          fail power_mw: 125.9, recorded as 77.338 (within 1.55)
+  SIGNOFF FAIL eid_top (not signed off): 29 passed; failed: record; not applicable: frozen, antenna, rebuilt, faults
+
+Every check of the design passed, electrical included: setup +8.3 ps at SS
+and hold +6.8 ps at FF, port skew 34.8 ps, IR drop 1.48%, leakage 1.59 mW
+at TT (estimates). The one failure is the record check: the scratch tree
+had been copied before R22's figures were written to ``runs/signoff.csv``,
+so it compared with R21's (cell area 8,296.6 um2, power 77.3 mW). R22's
+recorded figures are 9,048.51 um2 and 125.897 mW, the values this run
+measured. A run of the record check alone cannot be made (``the checks that
+ran gave no figure``), so the verdict stands as ``SIGNOFF FAIL``, and the
+top is signed off only by a clean ``make signoff`` that carries the
+take-back in its leakage stage.

@@ -33,8 +33,11 @@ R22's top gives `SIGNOFF FAIL` with 28 checks passed and one failed:
 slew at SS on 67 pins (worst 342.6 ps against 320 ps), all behind ten
 drivers that the top's leakage recovery had made slower. Setup, hold, port
 skew, LVS, DRC, IR drop and every other check pass. The flow after
-`907cf7b` takes such drivers back within the recovery stage; that is not
-yet in a full run (R24).
+`907cf7b` takes such drivers back within the recovery stage. Run on R22's
+recovered top outside make, that step cleared all 67 pins with ten cells,
+and the top's whole sign-off then passed every check of the design; it
+failed only its record check, against figures of R21 left in that scratch
+tree (R24). No clean `make signoff` has carried it yet.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -104,8 +107,10 @@ Open:
   67 pins behind ten drivers that leakage recovery made slower. Recovery
   now takes back, one flavour faster, every driver of a pin over its slew
   limit at SS; on R22's recovered top that cleared all 67 with ten cells
-  and left setup and hold as they were (R24). No full run has carried it,
-  so there is no release.
+  and left setup and hold as they were, and the top's sign-off of that
+  database passed every check but the record check, which compared with
+  R21's figures left in the scratch tree (R24). No clean `make signoff`
+  has carried it, so there is no release.
 - Later flow changes, not yet in a full run: the 90 um repeater rule on the
   column bus alone, since on every net it cost the SRAM address paths 25 ps
   at global route in R22 (detailed route then gave them back); recovery
