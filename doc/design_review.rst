@@ -213,5 +213,6 @@ run and passed is kept in the README's list of what is open.
      - Recovery ends by moving every driver of a pin over its slew limit at
        SS one flavour faster until none is over (specification, Vt and
        leakage).
-     - On R22's recovered top it cleared all 67 pins with ten cells (R24);
-       the top's electrical check in the next full run.
+     - On R22's recovered top it cleared all 67 pins with ten cells, and
+       the top's electrical check then passed (R24, outside make); the next
+       clean full run.
