@@ -342,7 +342,9 @@ Top microarchitecture
 * The crossing number store has two entries, filled in turn when a crossing
   completes. Each entry counts its crossing's cycles and raises the capture
   strobes at cycles ``N + 29`` (pair merges), ``N + 31`` (quad merges),
-  ``N + 33`` (final merge) and the output load at ``N + 35``. Only complete
+  ``N + 33`` (final merge) and the output load at ``N + 35``. Each pair
+  merge registers its own strobe from the sequencer's one-cycle-early
+  ``pair_next``, so that the four merges can lie under their tile pairs. Only complete
   crossings get them, so each tile result is taken once, and tiles 0 to 6 hold
   their outputs long enough for the common capture cycle.
 * Each merge level has a compare stage under its capture strobe and a select
@@ -866,4 +868,18 @@ Changes after the freeze:
   twelve SRAM addresses through every ratio bin, along the north band. The
   crossing's behaviour is unchanged, and the bench, coverage and mutants
   were run again on the change.
+- ``eid_sequencer``, ``eid_merge_pair``, ``eid_top``: each pair merge
+  registers the pair capture strobe itself, from the sequencer's
+  ``pair_next``, in place of the sequencer's one ``pair_capture`` register
+  for all four. Reason: with the pair merges held under their tile pairs
+  (Floorplan), setup after the clock tree missed by 106.4 ps on that one
+  register's path, 690 um from pair merge 0 to pair merge 3's clock gate
+  (run R23). The strobe's cycle and the crossing's behaviour are unchanged.
+  The bench (15 of 15 runs), coverage and mutants (26 of 30, 15 of 20) were
+  run again on the change (run R27). A new survivor,
+  ``gen_pair[1].u_merge_pair.capture`` stuck at 1, captures every cycle.
+  The tiles hold their outputs longer than the two cycles from the pair
+  capture to the quad capture, so we expect no legal input to tell it
+  apart; that is an argument, not a proof, and the survivor is listed in
+  the run record.
 

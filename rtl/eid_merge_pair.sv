@@ -7,7 +7,7 @@ module eid_merge_pair
   input  logic                                clk,
   input  logic                                rst_n,
   input  logic                                scan_en,
-  input  logic                                capture,
+  input  logic                                capture_next, // the capture strobe a cycle early
 
   input  logic [3:0]                          west_valid,   // tile 2 * PAIR
   input  logic [59:0]                         west_et,
@@ -27,6 +27,19 @@ module eid_merge_pair
   localparam int CANDS = eid_pkg::TILE_CANDS;
   localparam int ET_BITS = eid_pkg::SUM_ET_BITS;
   localparam int LL_BITS = eid_pkg::SUM_LL_BITS;
+
+  // CAPTURE STROBE
+  // Each pair merge registers the sequencer's strobe beside itself, so that
+  // the four merges can sit under their tile pairs along the strip.
+  logic capture;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      capture <= 1'b0;
+    end else begin
+      capture <= capture_next;
+    end
+  end
 
   // TILE CANDIDATES
   // The tile gives only its own column, so the sector phi is 2t plus it.

@@ -20,7 +20,7 @@ module eid_sequencer (
   output logic [19:0] column_load,     // bit c + 1 loads input column c, c from -1 to 18
   output logic        crossing_bank,
 
-  output logic        pair_capture,
+  output logic        pair_next,       // the pair merges register it as their capture strobe
   output logic        quad_capture,
   output logic        final_capture,
   output logic        out_load,
@@ -137,7 +137,6 @@ module eid_sequencer (
   logic [11:0] store_bx [2];
   logic        store_fill;
   logic        out_slot;
-  logic        pair_next;
   logic        quad_next;
   logic        final_next;
   logic        out_next;
@@ -186,12 +185,10 @@ module eid_sequencer (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      pair_capture <= 1'b0;
       quad_capture <= 1'b0;
       final_capture <= 1'b0;
       out_load <= 1'b0;
     end else begin
-      pair_capture <= pair_next;
       quad_capture <= quad_next;
       final_capture <= final_next;
       out_load <= out_next;

@@ -160,7 +160,7 @@ module eid_top
   logic        read_clear;
   logic [19:0] column_load;
   logic        crossing_bank;
-  logic        pair_capture;
+  logic        pair_next;
   logic        quad_capture;
   logic        final_capture;
   logic        out_load;
@@ -182,7 +182,7 @@ module eid_top
     .read_clear      (read_clear),
     .column_load     (column_load),
     .crossing_bank   (crossing_bank),
-    .pair_capture    (pair_capture),
+    .pair_next       (pair_next),
     .quad_capture    (quad_capture),
     .final_capture   (final_capture),
     .out_load        (out_load),
@@ -312,7 +312,7 @@ module eid_top
       .clk        (clk),
       .rst_n      (compute_rst_n),
       .scan_en    (scan_en),
-      .capture    (pair_capture),
+      .capture_next (pair_next),
       .west_valid (tile_valid[2*p]),
       .west_et    (tile_et[2*p]),
       .west_ll    (tile_ll[2*p]),
