@@ -7,6 +7,20 @@ open_stage $out_dir/2_floorplan.odb
 set_dont_touch [get_nets scan_en]
 global_placement -timing_driven -routability_driven -density $place_density
 
+# UNIT ANCHORS
+# Where the level asks for it, units' registers move to their planned places
+# and are held there for the incremental placement (flow/unit_anchors.tcl).
+# They move before the chains are stitched by location: stitched first, each
+# chain kept the order of the registers' old places, and moving the APB
+# slave and pair merges 0 and 3 added about 200,000 um of scan wire, with
+# 1.72 million um at global route against 1.17 million without anchors
+# (R27).
+set anchored {}
+if {[info exists unit_anchors] && $unit_anchors} {
+  source flow/unit_anchors.tcl
+  set anchored [concat [anchor_units] [hold_units]]
+}
+
 # SCAN STITCH
 if {![file exists flow/scan_stitch.tcl]} {
   error "flow/scan_stitch.tcl is missing: the scan chains cannot be stitched"
@@ -16,17 +30,14 @@ scan_stitch
 unset_dont_touch [get_nets scan_en]
 check_constrained
 
-# UNIT ANCHORS
-# Where the level asks for it, units' registers are held at their planned
-# places for the incremental placement (flow/unit_anchors.tcl).
-set anchored {}
-if {[info exists unit_anchors] && $unit_anchors} {
-  source flow/unit_anchors.tcl
-  set anchored [anchor_units]
-}
-global_placement -incremental -timing_driven -routability_driven -density $place_density
+# With anchors, the second placement starts afresh around them: an
+# incremental one left most of a moved unit's logic where the first had put
+# it, up to 130 um from its registers (R27).
 if {[llength $anchored] > 0} {
+  global_placement -timing_driven -routability_driven -density $place_density
   release_units $anchored
+} else {
+  global_placement -incremental -timing_driven -routability_driven -density $place_density
 }
 
 # The CI run stops here, once the cells are legal.
