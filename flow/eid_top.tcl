@@ -45,9 +45,15 @@ set bump_pad 16.0
 
 # PLACEMENT
 set place_density 0.60
-# Where the APB slave and the pair merges belong, for the floorplan check.
+# Where the APB slave and the pair merges belong, for the floorplan check
+# and the unit anchors (flow/unit_anchors.tcl). With the anchors, the
+# compute side of configuration held at the centre and a capture register
+# for each pair merge, the units sat at their places after placement, and
+# setup at global route was -21.6 ps at SS against -23.6 ps without anchors
+# (R27, trial D; R25).
 set apb_region_width 60.0
 set pair_region_width 90.0
+set unit_anchors 1
 set max_chain_length 800
 
 # REPEATERS

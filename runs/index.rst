@@ -260,3 +260,23 @@ view and are estimates.
      - --
      - --
      - ``r24_top_slew_takeback.rst``
+   * - R26
+     - top
+     - ECO round's incremental route on R22's placed ECO database, with each stopped pin's net cleared: the DRT-1231 stop moves to the next kept scan-enable pin
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - ``r26_eco_route_trial.rst``
+   * - R27
+     - top
+     - unit anchors, four trials to global route beside R25 (trial D: every unit in its place)
+     - -21.6 at global route (D)
+     - -50.9
+     - -3.1 (D)
+     - 0
+     - --
+     - 8,472.9 (D, standard cells at global route)
+     - ``r27_unit_places_fourth_attempt.rst``
