@@ -39,6 +39,12 @@ and the top's whole sign-off then passed every check of the design; it
 failed only its record check, against figures of R21 left in that scratch
 tree (R24). No clean `make signoff` has carried it yet.
 
+Run R25, `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of
+`1a77fe2` (the take-back, the repeaters on the column bus alone and the
+recovery by distance), was still running when this was written: its tile
+gave `SIGNOFF PASS` (setup +20.1 ps, hold +11.8 ps), and its top had
+reached leakage recovery.
+
 | target | limit | measured | run |
 |---|---|---|---|
 | clock, tile | 941 ps at SS | setup +20.1 ps at SS, hold +11.8 ps at FF over both modes and all corners, after leakage recovery | R22 |
@@ -72,8 +78,10 @@ Closed:
   chip integration (doc/integration.rst; R22's sign-off figures, R15's
   where no later run measured them).
 - RTL of both levels at full size, four window engines, frozen at commit
-  `1c0372f` with two later changes listed in the specification (RTL freeze):
-  a simulation-only assertion, and each ring slice's own start register.
+  `1c0372f` with three later changes listed in the specification (RTL
+  freeze): a simulation-only assertion, each ring slice's own start
+  register, and each pair merge's own capture register (after R25's
+  commit; bench, coverage and mutants run again on it, R27).
 - Reference model and self-checking bench: eleven runs pass on the RTL at
   two, three and four engines. Coverage (100% of lines and branches at both
   levels) and mutants run in CI and in sign-off.
@@ -111,26 +119,33 @@ Open:
   database passed every check but the record check, which compared with
   R21's figures left in the scratch tree (R24). No clean `make signoff`
   has carried it, so there is no release.
-- Later flow changes, not yet in a full run: the 90 um repeater rule on the
-  column bus alone, since on every net it cost the SRAM address paths 25 ps
-  at global route in R22 (detailed route then gave them back); recovery
-  that takes cells back by distance before undoing a round (R23: the top's
-  standard cells to 34.2 uW instead of 73.8 on R21's database).
+- Changes after R25's commit `1a77fe2`, not yet in a full run: each pair
+  merge's own capture register (RTL), and the unit anchors at the top
+  (R27, below).
 - The ECO round's incremental route stops on a kept pin without an access
   point (DRT-1231), and every signal net is then routed again (R19 to
   R22); the timing round by Vt flavour takes back what that costs.
-- The APB slave and pair merges 0 and 3 are not where the plan puts them.
-  Three attempts are recorded: regions cost 200 ps at placement (R19);
-  anchored registers missed by 106 ps after the clock tree on the one
-  `pair_capture` register that all four pair merges share (R23); with a
-  capture register per pair (RTL in a scratch tree) they met setup after
-  the clock tree but missed by 106.5 ps at global route, each merge packed
-  into the 28 um south band under its tile boundary (R23). The flow leaves
-  the units where placement puts them, and the floorplan check reports
-  their places without judging them (`signoff/pending`).
+  Clearing the stopped pin's net only moved the stop to the next kept
+  scan-enable pin, at 23 to 34 minutes an attempt (R26).
+- The APB slave and pair merges 0 and 3 are not where the plan puts them
+  in any full run. Three attempts are recorded (R19 regions, R23 anchors
+  with one shared capture register and with one a pair). The fourth (R27)
+  gives each pair merge its own capture register in the RTL, moves the
+  units' registers before the chains are stitched, places the rest afresh
+  around them and holds the configuration's compute side at the centre:
+  every unit was in its place after placement, and setup at global route
+  was -21.6 ps at SS against R25's -23.6 ps without anchors. The flow now
+  anchors the units; no full run has carried it, so the floorplan check
+  still reports their places without judging them (`signoff/pending`).
 - The top's clock tree: the 5% derate costs 39 to 64 ps on paths whose
-  launch and capture part early in a 640 ps tree (R17). A trunk along the
-  strip was estimated, not built.
+  launch and capture part early in a 640 ps tree (R17). On R22's final top
+  (`flow/derate_report.tcl`) the worst setup path's launch and capture
+  clock paths part after 111 ps, at the fourth buffer, and then run 564 and
+  521 ps each on their own: the derate costs it 54.3 ps; the worst hold path parts at the tree's root buffer
+  and the derate costs it 28.8 ps. The tiles' own tree takes 361 ps from
+  the port to a tile's clock pin at SS, and the top's registers wait for
+  it through delay buffers. A trunk along the strip was estimated, not
+  built.
 - Scan shift writes random words into the SRAMs, since their enables are not
   gated by `scan_en` (review row R15); the integration notes ask for a table
   reload after any scan test.
@@ -145,8 +160,8 @@ Tools: the `signoff` command (the project's sign-off), Yosys with
 `read_slang`, OpenROAD, OpenSTA, Verilator, Icarus Verilog, Python 3 and GNU
 make, with the ASAP7 platform under `$FLOW_HOME`. Results go to `build/`.
 The test command, which CI runs, is `make ci`. On a clean clone of commit
-`b17d95a` with an empty home folder it closed with `ci: 13 passed, 0 failed`
-in 25 minutes at the lowest priority beside a layout run.
+`5bd686b` with an empty home folder it closed with `ci: 13 passed, 0 failed`
+in 29 minutes beside two layout runs.
 
 | command | what it does |
 |---|---|
