@@ -144,6 +144,15 @@ registers) where the first placement put it (``flow/place.tcl``,
   unit anchors: pair merge 3, 372 registers spread over 155.0 x 16.7 um moved from 657.8 to 805.8 um along the strip
   unit anchors: compute side of configuration, 349 registers held where the first placement put them
 
+.. figure:: ../doc/images/eid_top_units_r27.png
+
+   Trial D after placement (``flow/unit_image.tcl`` on its ``3_place.odb``):
+   the APB slave with its output registers at the west end of the north
+   band, the configuration's compute side at the centre beside the SRAMs,
+   and pair merges 0 to 3 in the south band under the boundaries of tiles
+   0 and 1, 2 and 3, 4 and 5, 6 and 7. Only the highlighted registers and
+   the macros are drawn.
+
 Registers' centres after placement (``3_place.odb``), against the boxes
 that ``make check-floorplan`` reports: the APB slave at 28.2, 115.0 um
 (box 0.5 to 60.5, 85.5 to 145.5), pair merges at 117.3, 346.8, 576.3 and
