@@ -57,12 +57,17 @@ set unit_anchors 1
 set max_chain_length 800
 
 # REPEATERS
-# The column bus runs up to 480 um from a ring slice to the farthest tile
-# feed. With the repair's own choice its last stages spanned 117 to 126 um
-# and two tile feed registers slewed to 335 and 362 ps at SS against 320 once
-# routed (R21). Placement puts a repeater at least every 90 um on the bus
-# alone: the same rule on every net (R22) cost the ring slices' SRAM address
-# paths 25 ps at global route.
+# Long nets get a repeater at least every 90 um in every design repair. The
+# column bus runs up to 480 um from a ring slice to the farthest tile feed;
+# with the repair's own choice its last stages spanned 117 to 126 um and two
+# tile feed registers slewed to 335 and 362 ps at SS against 320 once routed
+# (R21). With the rule on the bus alone (R25), 13 other pins came out of the
+# ECO round's full route over the limit (worst 351.9 ps at a clock gate's
+# SE behind a BUFx2 that no flavour could bring under it), where R22, with
+# the rule on every net, had none; the SRAM address paths were -23.6 ps at
+# global route in R25 against -25.1 ps in R22, so the narrower rule had not
+# bought the 25 ps it was meant to. The bus keeps its own repeaters too.
+set repair_design_args {-max_wire_length 90}
 set column_bus_repeater_length 90
 set column_bus_segment_limit 100.0
 
