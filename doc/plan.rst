@@ -807,12 +807,13 @@ Timing budgets
 * The long path is the column bus from a ring slice's read register to the
   farthest tile feed register, about 610 um. It has a whole cycle and nothing
   else. If placed timing misses, a stage goes in the middle of each half,
-  using the latency margin. Placement puts a repeater at least every 90 um
-  on the column bus, with every other net held, and reports the longest
-  stage from a ring slice to each tile feed register: in R21 the repair's
-  own stages of 119 and 126 um at the far ends slewed to 335 and 362 ps at
-  SS against the 320 ps limit, and in R22 the same length on every net cost
-  the ring slices' SRAM address paths 25 ps at global route.
+  using the latency margin. Every design repair at the top puts a
+  repeater at least every 90 um, and placement reports the longest stage
+  from a ring slice to each tile feed register: in R21 the repair's own
+  stages of 119 and 126 um at the far ends slewed to 335 and 362 ps at SS
+  against the 320 ps limit. With the rule on the column bus alone (R25),
+  13 other pins came out of the routed ECO round over the limit, where
+  R22, with the rule on every net, had none.
 * Tile configuration writes ride the column bus from the centre through the
   tile feed registers, so no compute-clock path starts at the west end.
 * The engine's operand select and its adder trees are in separate stages.
