@@ -398,7 +398,12 @@ Open items
 These items of the README and ``signoff/pending`` change what the chip sees.
 
 * The top is not signed off yet (README, Targets): R22 fails slew at SS on
-  67 pins behind drivers that leakage recovery made slower. The detailed
-  clock insertion, supply and port tables above are R15's until they are
-  measured again on a signed-off run.
+  67 pins behind drivers that leakage recovery made slower, and R25
+  stopped before the top's sign-off on a slew miss that its leakage stage
+  could not fix. The detailed clock insertion, supply and port tables
+  above are R15's until they are measured again on a signed-off run.
+* After R25's commit, each pair merge registers its own capture strobe and
+  the units are anchored at their planned places (APB slave at the west
+  end, pair merges under their tile pairs). The pins do not move, but the
+  top's clock arrivals and timing figures will change with the next run.
 * Scan shift writes the SRAMs (Scan). Reload the tables after any scan test.

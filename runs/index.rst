@@ -260,6 +260,16 @@ view and are estimates.
      - --
      - --
      - ``r24_top_slew_takeback.rst``
+   * - R25
+     - both
+     - ``make signoff`` from a clean checkout of ``1a77fe2``: tile ``SIGNOFF PASS``; the top stopped in its leakage stage on a pin over the slew limit that no flavour could fix
+     - tile +20.1; top +6.4 (flow, timing round)
+     - 0
+     - tile +11.8; top +4.1 (flow)
+     - 0
+     - tile clean
+     - 3,806.6 (tile)
+     - ``r25_clean_make_signoff.rst``
    * - R26
      - top
      - ECO round's incremental route on R22's placed ECO database, with each stopped pin's net cleared: the DRT-1231 stop moves to the next kept scan-enable pin

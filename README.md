@@ -28,29 +28,32 @@ signoff SIGNOFF_FLAGS=--record` from a clean checkout of commit `907cf7b`,
 which did not move during the run (6 h 3 min; runs/r22_clean_make_signoff.rst).
 Figures that rest on the typical-only SRAM model are estimates. The design
 is signed off only by a `SIGNOFF PASS` of the `signoff` command at both
-levels. **The tile is signed off (R22, and R20 before it); the top is not.**
-R22's top gives `SIGNOFF FAIL` with 28 checks passed and one failed:
-slew at SS on 67 pins (worst 342.6 ps against 320 ps), all behind ten
-drivers that the top's leakage recovery had made slower. Setup, hold, port
-skew, LVS, DRC, IR drop and every other check pass. The flow after
-`907cf7b` takes such drivers back within the recovery stage. Run on R22's
-recovered top outside make, that step cleared all 67 pins with ten cells,
-and the top's whole sign-off then passed every check of the design; it
-failed only its record check, against figures of R21 left in that scratch
-tree (R24). No clean `make signoff` has carried it yet.
+levels. **The tile is signed off (R25, R22 and R20, each from a clean
+checkout); the top is not, and no release has been made.**
 
-Run R25, `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of
-`1a77fe2` (the take-back, the repeaters on the column bus alone and the
-recovery by distance), was still running when this was written: its tile
-gave `SIGNOFF PASS` (setup +20.1 ps, hold +11.8 ps), and its top had
-reached leakage recovery.
+- R22's top gives `SIGNOFF FAIL` with 28 checks passed and one failed:
+  slew at SS on 67 pins (worst 342.6 ps against 320 ps), all behind ten
+  drivers that its leakage recovery had made slower. Setup, hold, port
+  skew, LVS, DRC, IR drop and every other check pass. On R22's recovered
+  top a take-back of those drivers, run outside make, cleared all 67, and
+  the top's sign-off then passed every check of the design but the record
+  check, which compared with R21's figures left in that scratch tree (R24).
+- R25, `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of
+  `1a77fe2`, which carries that take-back, signed off the tile again with
+  R22's figures. Its top stopped in the leakage stage (4 h 58 min into the
+  run): one pin, the enable of a clock gate behind a `BUFx2`, stayed over
+  the slew limit after its driver had reached the fastest flavour. The
+  timing round's database already had 13 pins over 320 ps at SS (worst
+  351.9 ps), where R22's had none, because R25 gave the 90 um repeater
+  rule to the column bus alone. The flow after `1a77fe2` gives it to every
+  design repair at the top again (runs/r25_clean_make_signoff.rst).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clock, tile | 941 ps at SS | setup +20.1 ps at SS, hold +11.8 ps at FF over both modes and all corners, after leakage recovery | R22 |
+| clock, tile | 941 ps at SS | setup +20.1 ps at SS, hold +11.8 ps at FF over both modes and all corners, after leakage recovery | R22, R25 |
 | clock, top | 941 ps at SS | setup +8.3 ps at SS, hold +6.8 ps at FF over both modes and all corners, after leakage recovery (estimates, SRAM view typical only) | R22 |
 | clock port skew | 47.1 ps | tile 38.2 ps, top 34.8 ps at SS | R22 |
-| slew | 320 ps | tile passes; **top 67 pins over at SS (worst 342.6 ps at `_78252_/A1`)**, behind drivers that recovery slowed; the column bus passes (longest stage 91.1 um at placement) | R22 |
+| slew | 320 ps | tile passes; **top 67 pins over at SS (worst 342.6 ps at `_78252_/A1`)**, behind drivers that recovery slowed; the column bus passes (longest stage 91.1 um at placement). R25: 13 pins over before recovery (worst 351.9 ps), one left after the take-back | R22, R25 |
 | flat timing, top with eight tiles | no negative slack | setup +3.1 ps at SS, hold +6.8 ps at FF, both modes; the tile alone +20.1 and +11.8 ps (`make check-flat`) | R22 |
 | latency at four engines | 52 cycles | 48 cycles | bench `test=workload` |
 | crossing interval | 26.5 cycles at most | 26.0 | bench `test=workload` |
@@ -61,7 +64,7 @@ reached leakage recovery.
 | die | strip of about 6.5:1, at most 134,900 um2 | 923.076 x 146.070 um (134,834 um2), 6.3:1 | R22 |
 | channels between tiles | 10 um at most | 8.05 um | R22 (`make check-floorplan`) |
 | global-route overflow | none before detailed routing | none at either level | R22 |
-| mutants | 26 of 30 and 14 of 20 | top 27 and 15, tile 27 and 20 | R22 |
+| mutants | 26 of 30 and 14 of 20 | top 27 and 15, tile 27 and 20; top 26 and 15 on the RTL with each pair merge's capture register | R22; R27 |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | R22 |
 | SLVT share | 25% at most | tile 0.6%, top's own cells 2.8%, block 1.2% after recovery (`make check-vt`) | R22 |
 | RVT share | 35% at least | tile 95.0%, top's own cells 90.0%, block 93.7% after recovery | R22 |
@@ -93,8 +96,8 @@ Closed:
   bit.
 - The outline is held fixed from the specification's outline table, and
   both levels are at their locked die-area caps.
-- The tile: `SIGNOFF PASS` from a clean checkout in R22 (and R20), after
-  leakage recovery.
+- The tile: `SIGNOFF PASS` from a clean checkout in R25, R22 and R20,
+  after leakage recovery.
 - The top's misses of R21: LVS (the tile's recovery had moved its tap cells
   to a master the top does not use; recovery now leaves tap, fill and decap
   cells alone) and slew on the column bus (a repeater at least every 90 um).
@@ -111,17 +114,18 @@ Closed:
   views are of a top that is not signed off).
 
 Open:
-- **The top's sign-off** (R22, `SIGNOFF FAIL`, `signoff/pending`): slew on
-  67 pins behind ten drivers that leakage recovery made slower. Recovery
-  now takes back, one flavour faster, every driver of a pin over its slew
-  limit at SS; on R22's recovered top that cleared all 67 with ten cells
-  and left setup and hold as they were, and the top's sign-off of that
-  database passed every check but the record check, which compared with
-  R21's figures left in the scratch tree (R24). No clean `make signoff`
-  has carried it, so there is no release.
-- Changes after R25's commit `1a77fe2`, not yet in a full run: each pair
-  merge's own capture register (RTL), and the unit anchors at the top
-  (R27, below).
+- **The top's sign-off.** R22 failed slew on 67 pins behind drivers that
+  recovery slowed (R24 showed the take-back clearing them); R25, which
+  carries the take-back, stopped in the top's leakage stage on one pin
+  that no flavour of its driver could bring under 320 ps, one of 13 that
+  the routed ECO round had left over the limit once the 90 um repeater
+  rule applied to the column bus alone. No clean `make signoff` has
+  signed off the top, so there is no release.
+- Changes after R25's commit `1a77fe2`, not yet in a full run: the 90 um
+  repeater rule on every design repair at the top again (R25's cause),
+  each pair merge's own capture register (RTL), and the unit anchors at
+  the top (R27, below). The own checks and the hand-off views did not run
+  in R25; their last results are R22's.
 - The ECO round's incremental route stops on a kept pin without an access
   point (DRT-1231), and every signal net is then routed again (R19 to
   R22); the timing round by Vt flavour takes back what that costs.
@@ -141,8 +145,8 @@ Open:
   launch and capture part early in a 640 ps tree (R17). On R22's final top
   (`flow/derate_report.tcl`) the worst setup path's launch and capture
   clock paths part after 111 ps, at the fourth buffer, and then run 564 and
-  521 ps each on their own: the derate costs it 54.3 ps; the worst hold path parts at the tree's root buffer
-  and the derate costs it 28.8 ps. The tiles' own tree takes 361 ps from
+  521 ps each on their own: the derate costs it 54.3 ps; the worst hold
+  path parts at the tree's root buffer and the derate costs it 28.8 ps. The tiles' own tree takes 361 ps from
   the port to a tile's clock pin at SS, and the top's registers wait for
   it through delay buffers. A trunk along the strip was estimated, not
   built.
@@ -175,3 +179,5 @@ in 29 minutes beside two layout runs.
 | `make top-eco` | the ECO round on the top's routed database |
 | `make tile-leakage`, `top-leakage` | leakage recovery on a level's last routed database |
 | `make images` | pictures of both final layouts and the top's floorplan, copied by hand to `doc/images` |
+| `env LEVEL=eid_top DATABASE=... SPEF=... openroad -exit flow/derate_report.tcl` | where the worst setup and hold paths' clock paths part, and what the derate costs there |
+| `env DATABASE=build/eid_top/3_place.odb OUTPUT=... openroad -gui -exit flow/unit_image.tcl` | the top's placement with the planned units' registers highlighted (with `QT_QPA_PLATFORM=offscreen`) |
