@@ -216,3 +216,15 @@ run and passed is kept in the README's list of what is open.
      - On R22's recovered top it cleared all 67 pins with ten cells, and
        the top's electrical check then passed (R24, outside make); the next
        clean full run.
+   * - R19
+     - high
+     - With the 90 um repeater rule on the column bus alone, the routed ECO
+       round left 13 pins over the 320 ps slew limit at SS (worst 351.9 ps,
+       a clock gate's enable behind a ``BUFx2``); the leakage stage's
+       take-back cleared all but that one, whose driver had no faster
+       flavour, and the top's run stopped there (R25). R22's timing-round
+       database, with the rule on every net, had no pin over.
+     - Every design repair at the top takes the 90 um rule again
+       (specification, Timing budgets); the narrower rule had not given the
+       SRAM address paths back their 25 ps at global route.
+     - The next clean full run.

@@ -77,7 +77,7 @@ checkout); the top is not, and no release has been made.**
 ## Status
 
 Closed:
-- Specification, interface, review table (rows R1 to R18) and the notes for
+- Specification, interface, review table (rows R1 to R19) and the notes for
   chip integration (doc/integration.rst; R22's sign-off figures, R15's
   where no later run measured them).
 - RTL of both levels at full size, four window engines, frozen at commit
