@@ -164,8 +164,8 @@ Tools: the `signoff` command (the project's sign-off), Yosys with
 `read_slang`, OpenROAD, OpenSTA, Verilator, Icarus Verilog, Python 3 and GNU
 make, with the ASAP7 platform under `$FLOW_HOME`. Results go to `build/`.
 The test command, which CI runs, is `make ci`. On a clean clone of commit
-`5bd686b` with an empty home folder it closed with `ci: 13 passed, 0 failed`
-in 29 minutes beside two layout runs.
+`ae120e3` with an empty home folder it closed with `ci: 13 passed, 0 failed`
+in about 22 minutes beside two layout runs.
 
 | command | what it does |
 |---|---|
