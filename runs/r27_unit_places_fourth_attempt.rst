@@ -198,3 +198,47 @@ no overflow. The flow now sets ``unit_anchors`` at the top. The trial
 stopped after global route; only a full run can show the units in place
 on the signed-off layout, so the item stays in ``signoff/pending`` until
 one does.
+
+Trial E: with the repeater rule on every net
+---------------------------------------------
+
+After R25 (runs/r25_clean_make_signoff.rst) the flow gives every design
+repair at the top the 90 um repeater rule again. Trial E placed the top
+with the flow of commit ``5a0cb88`` (the anchors of trial D and that rule),
+beside R28, to global route:
+
+.. list-table::
+   :header-rows: 1
+
+   * - top at SS
+     - R25 (no anchors, rule on the bus)
+     - D (anchors, rule on the bus)
+     - E (anchors, rule on every net)
+   * - setup WNS at placement
+     - +12.8 ps
+     - +18.9 ps
+     - -5.6 ps
+   * - after the clock tree, setup / hold
+     - -3.9 / -3.2 ps
+     - +2.3 / +5.0 ps
+     - +2.0 / +5.0 ps
+   * - standard cells after the clock tree (buffers)
+     - 59,748 (14,209)
+     - 61,036 (16,139)
+     - 63,833 (18,936)
+   * - wire at global route, usage (no overflow)
+     - 1,173,667 um, 14.89%
+     - 1,317,840 um, 16.91%
+     - 1,328,264 um, 17.01%
+   * - at global route, setup (TNS) / hold
+     - -23.6 ps (-94.7) / +4.8 ps
+     - -21.6 ps (-50.9) / -3.1 ps
+     - -6.0 ps (-6.0) / -0.3 ps
+   * - ring slice to SRAM address, merge, at global route
+     - -23.6, +74.4 ps
+     - -0.2, +0.7 ps
+     - +1.0, +0.8 ps
+
+The trial stopped after global route, the closest to timing of any top so
+far at that stage. The next full run carries this flow.
+

@@ -138,7 +138,8 @@ Open:
   units' registers before the chains are stitched, places the rest afresh
   around them and holds the configuration's compute side at the centre:
   every unit was in its place after placement, and setup at global route
-  was -21.6 ps at SS against R25's -23.6 ps without anchors. The flow now
+  was -21.6 ps at SS against R25's -23.6 ps without anchors; with the 90 um
+  rule on every net again, -6.0 ps and hold -0.3 ps (trial E). The flow now
   anchors the units; no full run has carried it, so the floorplan check
   still reports their places without judging them (`signoff/pending`).
 - The top's clock tree: the 5% derate costs 39 to 64 ps on paths whose
