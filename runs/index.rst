@@ -282,10 +282,10 @@ view and are estimates.
      - ``r26_eco_route_trial.rst``
    * - R27
      - top
-     - unit anchors, four trials to global route beside R25 (trial D: every unit in its place)
-     - -21.6 at global route (D)
-     - -50.9
-     - -3.1 (D)
+     - unit anchors, five trials to global route beside R25 and R28 (D and E: every unit in its place)
+     - -21.6 (D), -6.0 (E) at global route
+     - -50.9 (D), -6.0 (E)
+     - -3.1 (D), -0.3 (E)
      - 0
      - --
      - 8,472.9 (D, standard cells at global route)
