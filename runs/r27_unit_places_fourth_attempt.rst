@@ -7,7 +7,7 @@ and 3 near the centre. Three attempts are recorded (R19 regions, R23
 anchors with one shared ``pair_capture`` register, R23 anchors with a
 capture register for each pair in a scratch RTL). This one made the RTL
 change for real, changed how the anchors move the registers, and placed
-the top four times (A to D) in a scratch tree beside R25, with R25's tile (the
+the top four times (A to D), and once more after R25 (E), in a scratch tree beside R25, with R25's tile (the
 flow of ``1a77fe2`` otherwise, at the lowest priority, 4 threads). Each
 trial ran the top's placement, clock tree and, where it got that far,
 global routing.
