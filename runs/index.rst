@@ -290,3 +290,13 @@ view and are estimates.
      - --
      - 8,472.9 (D, standard cells at global route)
      - ``r27_unit_places_fourth_attempt.rst``
+   * - R28
+     - top
+     - R25's top carried past the slew stop outside make (take-back reporting instead of stopping), final stage and sign-off: electrical fails on that one pin (336.8 ps), slack, LVS, DRC and the rest pass
+     - +6.4 (flow)
+     - 0
+     - +8.4 (flow)
+     - 0
+     - clean
+     - --
+     - ``r28_top_signoff_past_the_slew_stop.rst``

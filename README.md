@@ -47,6 +47,11 @@ checkout); the top is not, and no release has been made.**
   351.9 ps), where R22's had none, because R25 gave the 90 um repeater
   rule to the column bus alone. The flow after `1a77fe2` gives it to every
   design repair at the top again (runs/r25_clean_make_signoff.rst).
+- R28 carried R25's top on outside make, with the take-back reporting the
+  pin instead of stopping: the top's sign-off then failed electrical on
+  that pin alone (336.8 ps against 320 ps at SS), and setup, hold (36 of
+  36 slack items), LVS, DRC, the grid, the crossings and power passed
+  (runs/r28_top_signoff_past_the_slew_stop.rst).
 
 | target | limit | measured | run |
 |---|---|---|---|
