@@ -41,12 +41,16 @@ The top's sign-off::
   PASS  slack        36 of 36 items passed
   PASS  corners      11 of 11 items passed
   PASS  power        4 of 4 items passed
+  PASS  clocks       16 of 16 items passed
+  PASS  constrained  19 of 19 items passed
+  PASS  exceptions   3 of 3 items passed
+  PASS  sdc          21 of 21 items passed
 
 The one miss is the pin that stopped R25, at 336.8 ps in sign-off's own
 extraction (351.9 ps in the flow's). Setup and hold pass at every corner
-in both modes, and LVS, DRC, the grid and the crossings pass. The checks
-still running when this was written (IR drop, clocks and the SDC checks)
-are not reported here.
+in both modes, and LVS, DRC, the grid, the crossings, the clocks (port
+skew included) and the SDC checks pass. The IR-drop check had not ended
+when this was written (02:58 UTC), so the run has no verdict here.
 
 The derate on this top (``flow/derate_report.tcl`` on its final database
 and SPEF, the flow's scenes): the worst setup path at SS, into the enable

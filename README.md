@@ -50,8 +50,9 @@ checkout); the top is not, and no release has been made.**
 - R28 carried R25's top on outside make, with the take-back reporting the
   pin instead of stopping: the top's sign-off then failed electrical on
   that pin alone (336.8 ps against 320 ps at SS), and setup, hold (36 of
-  36 slack items), LVS, DRC, the grid, the crossings and power passed
-  (runs/r28_top_signoff_past_the_slew_stop.rst).
+  36 slack items), LVS, DRC, the grid, the crossings, the clocks, the SDC
+  checks and power passed; its IR-drop check had not ended when this was
+  written (runs/r28_top_signoff_past_the_slew_stop.rst).
 
 | target | limit | measured | run |
 |---|---|---|---|
