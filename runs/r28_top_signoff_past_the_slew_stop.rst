@@ -45,12 +45,20 @@ The top's sign-off::
   PASS  constrained  19 of 19 items passed
   PASS  exceptions   3 of 3 items passed
   PASS  sdc          21 of 21 items passed
+  PASS  ir           2 of 2 items passed
+  FAIL  record
+          fail cell_area_um2: 8610.3, recorded as 9048.5 (within 181)
+  SIGNOFF FAIL eid_top (not signed off): 28 passed; failed: electrical, record; not applicable: frozen, antenna, rebuilt, faults
 
 The one miss is the pin that stopped R25, at 336.8 ps in sign-off's own
 extraction (351.9 ps in the flow's). Setup and hold pass at every corner
 in both modes, and LVS, DRC, the grid, the crossings, the clocks (port
-skew included) and the SDC checks pass. The IR-drop check had not ended
-when this was written (02:58 UTC), so the run has no verdict here.
+skew included), the SDC checks and the IR drop pass. Sign-off's figures:
+setup +6.4 ps, hold +8.3 ps, 38,424 timed endpoints, power 125.87 mW
+(estimate), cell area 8,610.3 um2. The record check compared with R22's
+figures in ``runs/signoff.csv``: the top's cell area is 438 um2 under
+R22's, beyond the 181 um2 it allows, so a run that records must write the
+new figure (``--record``).
 
 The derate on this top (``flow/derate_report.tcl`` on its final database
 and SPEF, the flow's scenes): the worst setup path at SS, into the enable

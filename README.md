@@ -50,9 +50,11 @@ checkout); the top is not, and no release has been made.**
 - R28 carried R25's top on outside make, with the take-back reporting the
   pin instead of stopping: the top's sign-off then failed electrical on
   that pin alone (336.8 ps against 320 ps at SS), and setup, hold (36 of
-  36 slack items), LVS, DRC, the grid, the crossings, the clocks, the SDC
-  checks and power passed; its IR-drop check had not ended when this was
-  written (runs/r28_top_signoff_past_the_slew_stop.rst).
+  36 slack items: setup +6.4 ps, hold +8.3 ps), LVS, DRC, IR drop, the
+  grid, the crossings, the clocks, the SDC checks and power passed, 28
+  checks in all; the record check failed too, on a cell area 438 um2 under
+  R22's recorded one, as it was run without `--record`
+  (runs/r28_top_signoff_past_the_slew_stop.rst).
 
 | target | limit | measured | run |
 |---|---|---|---|
