@@ -6,11 +6,20 @@
 # 1.0 (data derates kept). Not part of make; a run record quotes its output.
 #
 # env LEVEL=eid_top DATABASE=... SPEF=... openroad -exit flow/derate_report.tcl
+# With SPEF=placement, a database after the clock tree is timed on the
+# placement's wire estimates instead, with clock wires as the clock stage
+# estimates them (on M5, or on CLOCK_RC_LAYER). CLOCK_POINTS=1 lists both clock paths.
 source flow/common.tcl
 set ::clock_tree_built 1
 open_stage $::env(DATABASE)
-foreach corner [dict keys $corner_tags] {
-  read_spef -corner $corner $::env(SPEF)
+if {$::env(SPEF) eq "placement"} {
+  # The clock stage's own estimate of clock wires (flow/cts.tcl).
+  set_wire_rc -clock -layer [expr {[info exists ::env(CLOCK_RC_LAYER)] ? $::env(CLOCK_RC_LAYER) : "M5"}]
+  estimate_parasitics -placement
+} else {
+  foreach corner [dict keys $corner_tags] {
+    read_spef -corner $corner $::env(SPEF)
+  }
 }
 
 # The clock part of a full_clock_expanded report: the pins from the clock
@@ -71,6 +80,13 @@ proc launch_capture_report {scene side} {
     set shared [lindex $a 0]
     set shared_launch [lindex $a 2]
     set shared_capture [lindex $b 2]
+  }
+  if {[info exists ::env(CLOCK_POINTS)] && $::env(CLOCK_POINTS)} {
+    foreach name {launch capture} points [list $launch $capture] {
+      foreach point $points {
+        puts [format "    %-7s %8.1f  %-22s %s" $name [lindex $point 2] [lindex $point 1] [lindex $point 0]]
+      }
+    }
   }
   set launch_end [lindex $launch end 2]
   set capture_end [lindex $capture end 2]
