@@ -48,15 +48,46 @@ proc clock_points {text which} {
   return $points
 }
 
+# TO and FROM (optional, master:pin pattern, such as
+# fakeram7_256x32:addr_in*) narrow the search to paths into or out of those
+# pins.
+proc cell_pins {spec} {
+  lassign [split $spec :] master pattern
+  set pins {}
+  foreach cell [get_cells -hierarchical -filter "ref_name == $master"] {
+    lappend pins {*}[get_pins -of_objects $cell -filter "name =~ $pattern"]
+  }
+  if {[llength $pins] == 0} {
+    error "derate report: no pin matches $spec"
+  }
+  return $pins
+}
+
+proc path_filters {} {
+  set filters {}
+  if {[info exists ::env(FROM)]} {
+    lappend filters -from [cell_pins $::env(FROM)]
+  }
+  if {[info exists ::env(TO)]} {
+    lappend filters -to [cell_pins $::env(TO)]
+  }
+  return $filters
+}
+
 # Path objects don't outlive the next search, so only names and numbers
 # are kept.
 proc path_report {scene side} {
-  set paths [find_timing_paths -scenes $scene -path_delay $side -group_path_count 1 -sort_by_slack]
+  set filters [path_filters]
+  set paths [find_timing_paths -scenes $scene -path_delay $side -group_path_count 1 -sort_by_slack {*}$filters]
   set worst [lindex $paths 0]
   set slack [sta::time_sta_ui [$worst slack]]
   set endpoint [get_full_name [[$worst path] pin]]
+  set from {}
+  if {[info exists ::env(FROM)]} {
+    set from [list -from [cell_pins $::env(FROM)]]
+  }
   tee -quiet -variable text [list report_checks -scenes $scene -path_delay $side \
-    -to $endpoint -format full_clock_expanded -digits 1]
+    {*}$from -to $endpoint -format full_clock_expanded -digits 1]
   return [list $endpoint $slack $text]
 }
 
@@ -101,7 +132,11 @@ proc launch_capture_report {scene side} {
   # The same path with the clock paths' derate at 1.0.
   set_timing_derate -clock -early 1.0
   set_timing_derate -clock -late 1.0
-  set again [lindex [find_timing_paths -scenes $scene -path_delay $side -to $endpoint -group_path_count 1] 0]
+  set from {}
+  if {[info exists ::env(FROM)]} {
+    set from [list -from [cell_pins $::env(FROM)]]
+  }
+  set again [lindex [find_timing_paths -scenes $scene -path_delay $side {*}$from -to $endpoint -group_path_count 1] 0]
   set undereated [sta::time_sta_ui [$again slack]]
   set_timing_derate -clock -early 0.95
   set_timing_derate -clock -late 1.05

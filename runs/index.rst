@@ -302,10 +302,10 @@ view and are estimates.
      - ``r28_top_signoff_past_the_slew_stop.rst``
    * - R30
      - top
-     - clock stage three times on trial E's placement: the clock gates' own tree parts every SRAM address path at the root; moving the gates onto the registers' tree after the builder does not balance
-     - +2.0 (E), -59.7 (A), -0.4 (2) after the clock tree
+     - clock stage on trial E's placement: the clock gates' own tree parts every SRAM address path at the root; moving the gates onto the registers' tree does not balance; each SRAM clocked from its ring slice's gate feed (S) cuts the derate's cost on its paths from 55 to 11 ps
+     - +2.0 (E), -59.7 (A), -0.4 (2), +3.1 (S) after the clock tree
      - --
-     - +5.0 (E), +4.7 (A), -3.1 (2)
+     - +5.0 (E), +4.7 (A), -3.1 (2), +5.0 (S)
      - --
      - --
      - --

@@ -1,7 +1,8 @@
 # TRIAL, not part of the flow (run R30, runs/r30_top_clock_tree_trials.rst).
-# Sourced by a scratch copy of flow/cts.tcl after the constraints are read,
-# with hang_clock_gates called before balance_tile_clocks. GATE_REACH (um),
-# GATE_CORRECTIONS and GATE_ERRORS_OUT (files) are optional.
+# Sourced by a scratch copy of flow/cts.tcl after the constraints are read
+# and the placement estimates made, before balance_tile_clocks:
+# hang_srams_on_gates (trial S) or hang_clock_gates (trial B; GATE_REACH in
+# um, GATE_CORRECTIONS and GATE_ERRORS_OUT files are optional).
 # CLOCK GATES ON THE REGISTER TREE (trial)
 # The tree builder puts the clock gates on a tree of their own beside the
 # registers' tree, joined only at the root, so a path from a register into a
@@ -251,5 +252,91 @@ proc report_gated_arrivals {target} {
   dict for {key times} $gated {
     puts [format "clock gates: %-60s %5d sinks, mean %.1f ps (%+.1f), %.1f to %.1f" $key [llength $times] \
       [mean $times] [expr {[mean $times] - $target}] [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+  }
+}
+
+# SRAM CLOCKS ON THEIR RING SLICE'S GATE (trial)
+# Each SRAM's clock leaves the registers' tree and is fed from the net that
+# feeds its ring slice's ingress gate, through buffers beside the gate and
+# beside the SRAM, until it arrives where it arrived before at SS. The
+# address paths from the ingress registers then share the clock down to
+# that net.
+proc hang_srams_on_gates {} {
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  sta::worst_slack_cmd max
+  set buffer_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "fakeram7_256x32"} {
+      continue
+    }
+    set name [$inst getName]
+    if {![regexp {^gen_ring\\\[(\d+)\\\]\.} $name -> ring] && ![regexp {^gen_ring\[(\d+)\]\.} $name -> ring]} {
+      puts "sram clocks: $name is in no ring slice, left"
+      continue
+    }
+    set gate [$block findInst "gen_ring\\\[$ring\\\].u_ring_slice.u_ingress_gate.u_icg"]
+    if {$gate eq "NULL"} {
+      error "sram clocks: no ingress gate for ring $ring"
+    }
+    set clock [$inst findITerm clk]
+    set pin [get_pins $name/clk]
+    set target [ss_arrival $pin]
+    if {$target eq ""} {
+      error "sram clocks: no clk arrival at $name/clk"
+    }
+    set old_net [$clock getNet]
+    set old_buffer NULL
+    foreach iterm [$old_net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set old_buffer [$iterm getInst]
+      }
+    }
+    set feed [[$gate findITerm CLK] getNet]
+    lassign [$gate getLocation] gate_x gate_y
+    lassign [$clock getAvgXY] found sram_x sram_y
+    # Buffer beside the gate, then one beside the SRAM.
+    $clock disconnect
+    if {$old_buffer ne "NULL" && [llength [$old_net getITerms]] == 1} {
+      odb::dbInst_destroy $old_buffer
+      odb::dbNet_destroy $old_net
+    }
+    set chain {}
+    set input $feed
+    set stage 0
+    foreach {x y} [list $gate_x $gate_y $sram_x $sram_y] {
+      set buffer [odb::dbInst_create $block $buffer_master sram_gate_clkbuf_${ring}_$stage]
+      set net [odb::dbNet_create $block sram_gate_clk_${ring}_$stage]
+      $net setSigType CLOCK
+      [$buffer findITerm A] connect $input
+      [$buffer findITerm Y] connect $net
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      lappend chain $buffer
+      set input $net
+      incr stage
+    }
+    $clock connect $input
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+    set time [ss_arrival $pin]
+    while {$time < $target - 8 && $stage < 8} {
+      set buffer [odb::dbInst_create $block $buffer_master sram_gate_clkbuf_${ring}_$stage]
+      set net [odb::dbNet_create $block sram_gate_clk_${ring}_$stage]
+      $net setSigType CLOCK
+      $clock disconnect
+      [$buffer findITerm A] connect $input
+      [$buffer findITerm Y] connect $net
+      $clock connect $net
+      $buffer setLocation $sram_x $sram_y
+      $buffer setPlacementStatus PLACED
+      set input $net
+      incr stage
+      estimate_parasitics -placement
+      sta::worst_slack_cmd max
+      set time [ss_arrival $pin]
+    }
+    puts [format "sram clocks: %s from ring %d's ingress gate through %d buffers, %.1f ps at SS (was %.1f)" \
+      $name $ring $stage $time $target]
   }
 }

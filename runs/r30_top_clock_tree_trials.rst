@@ -87,6 +87,33 @@ Trials
      - -0.4 / -3.1
      - 3,253
      - 51.2 ps, parting at ``clk_delay_2``
+   * - S
+     - each SRAM's clock taken off the registers' tree and fed from the net
+       that feeds its ring slice's ingress gate, through a ``BUFx8`` beside
+       the gate, one beside the SRAM, and more beside the SRAM (2 to 6 in
+       all) until it arrives at SS where it arrived before
+     - 620.5 ps, 92.8 ps (SRAM pins 667.3 ps against 672.9 ps)
+     - +3.1 / +5.0
+     - 3,089
+     - 43.3 ps, on a path that is no SRAM's (below)
+
+Trial S against E on the SRAMs' own paths (``TO=fakeram7_256x32:addr_in*``
+and ``FROM=fakeram7_256x32:clk``)::
+
+  E  max ss into addr_in: slack  3.5 ps, shared  91.6 ps, not shared 566.5 / 534.0 ps, derate costs 55.1 ps
+  S  max ss into addr_in: slack 37.8 ps, shared 526.8 ps, not shared 101.2 / 123.2 ps, derate costs 11.3 ps
+  E  min ff into addr_in: slack  5.2 ps, derate costs 33.4 ps
+  S  min ff into addr_in: slack  5.5 ps, shared 205.8 ps, derate costs 16.5 ps
+  E  max ss out of clk:   slack 37.2 ps, shared  91.6 ps, derate costs 53.0 ps
+  S  max ss out of clk:   slack 60.0 ps, shared 473.2 ps, derate costs 17.9 ps
+
+Trial S's worst setup path is now a reset register at the centre into a
+pair merge's gate enable::
+
+  max ss: slack 3.1 ps at gen_pair[3].u_merge_pair.u_merge.u_select_gate.u_icg/ENA,
+          launched at compute_rst_n$_DFF_P_/CLK
+    shared to clk_delay_2/Y: 91.6 ps; not shared: launch 561.6 ps (16 stages), capture 314.2 ps (8 stages)
+    slack with the clock derate at 1.0: 46.4 ps; the derate costs 43.3 ps
 
 What they show:
 
@@ -101,12 +128,16 @@ What they show:
   paper: the flow lets the router put clock nets on M4 to M7, and trial 2's
   derate cost stayed at 51 ps because the worst path still parts at the
   root.
-- The cost follows from the two trees, not from the number of levels. The
-  next attempt is local sharing of the worst classes: each SRAM's clock
-  fed from the net that feeds its ring slice's read gate, with a local
-  delay matching the gate's subtree (about 80 ps), so that the address
-  paths share all but some 160 ps; and the same for the final merge's
-  paths into the ring slices' gate enables. Neither was tried.
+- The cost follows from the two trees, not from the number of levels.
+  Sharing locally, class by class, works: trial S gave the SRAM address
+  paths 34 ps of setup at the clock stage, cut the derate's cost on them
+  from 55 to 11 ps, and took 195 hold buffers out. It is not in the flow:
+  it changes the top's clock stage, and no full run has carried it.
+- What is left is the paths from registers on the registers' tree into
+  the gates' enables (the compute reset, the final merge's outputs), whose
+  gates sit on the other tree. Their fix is of the same kind (the enable's
+  register on the gate's branch, or the gate fed beside it) and was not
+  tried.
 
 The trial script is ``runs/r30_clock_gate_hang.tcl`` as trial B ran it
 (trial A took buffer outputs within 120 um and the estimate above); it was
