@@ -235,8 +235,7 @@ if {$level eq "eid_top"} {
 
 # UNIT PLACES
 # The APB slave's registers belong at the west end of the north band, and
-# each pair merge's registers under the boundary of its two tiles. Where they
-# lie is reported, not judged, while this stands open in signoff/pending.
+# each pair merge's registers under the boundary of its two tiles.
 if {$level eq "eid_top"} {
   set tile_bounds {}
   foreach entry [lsort -real -index 1 $tiles] {
@@ -279,7 +278,7 @@ if {$level eq "eid_top"} {
     puts [format "%s: %d registers centred at %.1f %.1f um, place %.1f %.1f to %.1f %.1f um" \
       $name $count $x $y $x0 $y0 $x1 $y1]
     if {$x < $x0 || $x > $x1 || $y < $y0 || $y > $y1} {
-      puts [format "OPEN: the %s is centred at %.1f %.1f um, outside its place" $name $x $y]
+      fail [format "the %s is centred at %.1f %.1f um, outside its place" $name $x $y]
     }
   }
 }
