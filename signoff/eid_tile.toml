@@ -1,9 +1,14 @@
 include = "signoff/eid_tile.limits.toml"
 design = "designs/eid_tile.json"
 
+# The database judged; a power run on the database before leakage recovery
+# takes -D database=5_route.
+[vars]
+database = "6_final"
+
 [files]
 synth = "build/eid_tile/1_synth.v"
-odb = "build/eid_tile/6_final.odb"
+odb = "build/eid_tile/$database.odb"
 gds = "build/eid_tile/6_final.gds"
 
 [[mode]]

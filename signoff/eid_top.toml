@@ -2,9 +2,14 @@ include = ["signoff/eid_top.limits.toml", "signoff/eid_top.power.toml"]
 design = "designs/eid_top.json"
 patience = 4
 
+# The database judged; a power run on the database before leakage recovery
+# takes -D database=5_4_timing.
+[vars]
+database = "6_final"
+
 [files]
 synth = "build/eid_top/1_synth.v"
-odb = "build/eid_top/6_final.odb"
+odb = "build/eid_top/$database.odb"
 gds = "build/eid_top/6_final.gds"
 
 [[mode]]
