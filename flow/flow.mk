@@ -129,3 +129,19 @@ place: tile-place top-place
 images: tile-final top-final
 	env LEVEL=eid_tile $(OPENROAD) flow/images.tcl
 	env LEVEL=eid_top $(OPENROAD) flow/images.tcl
+
+# Figures of the integration notes, from the final top database and both
+# levels' sign-off reports, into doc/integration_figures.rst. It works on the
+# build as it stands, without remaking the layouts. RUN names the run in the
+# captions (make integration-figures RUN=R31).
+.PHONY: integration-figures
+integration-figures:
+	@[ -n "$(RUN)" ] || { echo "integration-figures needs RUN, the name of the run (RUN=R31)" >&2; exit 1; }
+	mkdir -p build/integration
+	rm -f build/integration/*.json
+	for corner in ss tt ff; do \
+	  log=build/integration/$$corner.log; \
+	  env LEVEL=eid_top CORNER=$$corner $(OPENROAD) flow/integration_figures.tcl > $$log 2>&1 \
+	    || { tail -20 $$log; exit 1; }; \
+	done
+	python3 doc/integration_figures.py build doc/integration_figures.rst $(RUN)
