@@ -115,6 +115,35 @@ pair merge's gate enable::
     shared to clk_delay_2/Y: 91.6 ps; not shared: launch 561.6 ps (16 stages), capture 314.2 ps (8 stages)
     slack with the clock derate at 1.0: 46.4 ps; the derate costs 43.3 ps
 
+Trial S went on to global route (the flow's stage, repair included),
+against trial E's global route (R27), which R29 equals:
+
+.. list-table::
+   :header-rows: 1
+
+   * - at global route
+     - E
+     - S
+   * - setup at SS (WNS / TNS)
+     - -6.0 / -6.0 ps
+     - -6.9 / -23.7 ps
+   * - hold at FF
+     - -0.3 ps
+     - -3.5 ps
+   * - SRAM address group (worst)
+     - +1.0 ps
+     - +2.7 ps
+   * - standard cells (buffers), area
+     - 65,320 (20,423), 9,127.2 um2
+     - 65,019 (20,122), 9,111.9 um2
+
+The repairs spend the address paths' new margin: the group ends near zero
+either way, with 301 buffers fewer in S, and the worst paths of both are a
+pair merge into a quad merge. So the 34 ps that S shows after the clock
+stage does not survive as slack at global route. What it buys is fewer
+repair buffers and, since the derate's cost on the address paths is a
+fifth of what it was, margin that does not depend on the repair.
+
 What they show:
 
 - Moving the gates onto the registers' tree after the builder does not
@@ -129,10 +158,12 @@ What they show:
   derate cost stayed at 51 ps because the worst path still parts at the
   root.
 - The cost follows from the two trees, not from the number of levels.
-  Sharing locally, class by class, works: trial S gave the SRAM address
-  paths 34 ps of setup at the clock stage, cut the derate's cost on them
-  from 55 to 11 ps, and took 195 hold buffers out. It is not in the flow:
-  it changes the top's clock stage, and no full run has carried it.
+  Sharing locally, class by class, works on the clock: trial S gave the
+  SRAM address paths 34 ps of setup at the clock stage, cut the derate's
+  cost on them from 55 to 11 ps, and took 195 hold buffers out, but at
+  global route the repair had used the margin up and the worst slack did
+  not move. It is not in the flow: it changes the top's clock stage, and
+  no full run has carried it.
 - What is left is the paths from registers on the registers' tree into
   the gates' enables (the compute reset, the final merge's outputs), whose
   gates sit on the other tree. Their fix is of the same kind (the enable's
