@@ -383,7 +383,7 @@ SS on 67 pins, Open items); its other checks pass.
    ``clk`` mean arrival, SS / TT / FF          251.2 / 183.3 / 145.8 ps 641.5 / 484.9 / 395.8 ps
    ``pclk`` mean arrival, SS / TT / FF         --                       365.0 / 283.3 / 239.2 ps
    static IR drop, worst rail                  0.30%                    1.48% (10.4 mV)
-   power at TT, sign-off workload              6.09 mW                  125.9 mW (SRAMs 120.5 mW)
+   power at TT, sign-off workload              6.09 mW                  125.9 mW (macros 120.5 mW)
    leakage at TT                               9.0 uW                   1.59 mW
    placed standard cells                       22,985                   66,059
    ==========================================  =======================  =======================

@@ -28,37 +28,33 @@ signoff SIGNOFF_FLAGS=--record` from a clean checkout of commit `907cf7b`,
 which did not move during the run (6 h 3 min; runs/r22_clean_make_signoff.rst).
 Figures that rest on the typical-only SRAM model are estimates. The design
 is signed off only by a `SIGNOFF PASS` of the `signoff` command at both
-levels. **The tile is signed off (R25, R22 and R20, each from a clean
+levels. **The tile is signed off (R29, R25, R22 and R20, each from a clean
 checkout); the top is not, and no release has been made.**
 
+- R29, `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of
+  `553a745`, started at 03:30 UTC and was still running when this was
+  written. It carries the 90 um repeater rule on every design repair at
+  the top again, each pair merge's own capture register and the unit
+  anchors. Its tile signed off with R25's and R22's figures. Its top put
+  every planned unit in its place and reached global route at -6.0 ps of
+  setup and -0.3 ps of hold at SS and FF (trial E of R27 gave the same);
+  after detailed routing -31.5 and -26.8 ps; the ECO round's incremental
+  route stopped on DRT-1231 once more, in its third pass, and every signal
+  net is being routed again.
 - R22's top gives `SIGNOFF FAIL` with 28 checks passed and one failed:
-  slew at SS on 67 pins (worst 342.6 ps against 320 ps), all behind ten
-  drivers that its leakage recovery had made slower. Setup, hold, port
-  skew, LVS, DRC, IR drop and every other check pass. On R22's recovered
-  top a take-back of those drivers, run outside make, cleared all 67, and
-  the top's sign-off then passed every check of the design but the record
-  check, which compared with R21's figures left in that scratch tree (R24).
-- R25, `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of
-  `1a77fe2`, which carries that take-back, signed off the tile again with
-  R22's figures. Its top stopped in the leakage stage (4 h 58 min into the
-  run): one pin, the enable of a clock gate behind a `BUFx2`, stayed over
-  the slew limit after its driver had reached the fastest flavour. The
-  timing round's database already had 13 pins over 320 ps at SS (worst
-  351.9 ps), where R22's had none, because R25 gave the 90 um repeater
-  rule to the column bus alone. The flow after `1a77fe2` gives it to every
-  design repair at the top again (runs/r25_clean_make_signoff.rst).
-- R28 carried R25's top on outside make, with the take-back reporting the
-  pin instead of stopping: the top's sign-off then failed electrical on
-  that pin alone (336.8 ps against 320 ps at SS), and setup, hold (36 of
-  36 slack items: setup +6.4 ps, hold +8.3 ps), LVS, DRC, IR drop, the
-  grid, the crossings, the clocks, the SDC checks and power passed, 28
-  checks in all; the record check failed too, on a cell area 438 um2 under
-  R22's recorded one, as it was run without `--record`
-  (runs/r28_top_signoff_past_the_slew_stop.rst).
+  slew at SS on 67 pins behind drivers that its leakage recovery had made
+  slower. R25 carried the take-back of such drivers, and stopped in the
+  top's leakage stage on one pin that no flavour of its driver could bring
+  under 320 ps; R25 had given the 90 um repeater rule to the column bus
+  alone (runs/r25_clean_make_signoff.rst).
+- R28 carried R25's top on outside make: the top's sign-off failed
+  electrical on that pin alone (336.8 ps against 320 ps at SS) and record
+  (run without `--record`); setup +6.4 ps, hold +8.3 ps, LVS, DRC, IR drop
+  and the other checks passed (runs/r28_top_signoff_past_the_slew_stop.rst).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clock, tile | 941 ps at SS | setup +20.1 ps at SS, hold +11.8 ps at FF over both modes and all corners, after leakage recovery | R22, R25 |
+| clock, tile | 941 ps at SS | setup +20.1 ps at SS, hold +11.8 ps at FF over both modes and all corners, after leakage recovery | R22, R25, R29 |
 | clock, top | 941 ps at SS | setup +8.3 ps at SS, hold +6.8 ps at FF over both modes and all corners, after leakage recovery (estimates, SRAM view typical only) | R22 |
 | clock port skew | 47.1 ps | tile 38.2 ps, top 34.8 ps at SS | R22 |
 | slew | 320 ps | tile passes; **top 67 pins over at SS (worst 342.6 ps at `_78252_/A1`)**, behind drivers that recovery slowed; the column bus passes (longest stage 91.1 um at placement). R25: 13 pins over before recovery (worst 351.9 ps), one left after the take-back | R22, R25 |
@@ -80,38 +76,41 @@ checkout); the top is not, and no release has been made.**
 | static IR drop | 1% tile, 2% top | tile 0.30%; top 1.48% (estimate) | R22 |
 | layers | tile M1-M6, top M1-M7, M8-M9 power | tile routed on M2-M6, top on M2-M7 | R22 |
 | DRC, LVS | clean | clean at both levels | R22 |
-| power | estimate | tile 6.09 mW; top 125.9 mW with its SRAMs at 120.5 mW (estimate) | R22 |
+| power | estimate | tile 6.09 mW; top 125.9 mW, of which 120.5 mW in its macros: the twelve SRAMs at 3.0 mW each (the specification's figure) and the eight tiles (estimate) | R22 |
 
 ## Status
 
 Closed:
 - Specification, interface, review table (rows R1 to R19) and the notes for
   chip integration (doc/integration.rst; R22's sign-off figures, R15's
-  where no later run measured them).
+  where no later run measured them). `make integration-figures` now writes
+  their tables from a finished build.
 - RTL of both levels at full size, four window engines, frozen at commit
   `1c0372f` with three later changes listed in the specification (RTL
   freeze): a simulation-only assertion, each ring slice's own start
-  register, and each pair merge's own capture register (after R25's
-  commit; bench, coverage and mutants run again on it, R27).
+  register, and each pair merge's own capture register (bench, coverage
+  and mutants run again on it, R27).
 - Reference model and self-checking bench: eleven runs pass on the RTL at
   two, three and four engines. Coverage (100% of lines and branches at both
   levels) and mutants run in CI and in sign-off.
 - Scan: every flop but the synchronizers' first stages on a chain, stitched
   by location, 7 chains per tile threaded through the eight tiles and 10 at
   the top; the shift simulation passes through all chains of both R22
-  netlists (`make check-scan`). Its flop and latch outputs take 10 ps: with
-  none, a zero-delay race shifted chain 12 of R20's and R21's tops by one
-  bit.
+  netlists (`make check-scan`).
 - The outline is held fixed from the specification's outline table, and
   both levels are at their locked die-area caps.
-- The tile: `SIGNOFF PASS` from a clean checkout in R25, R22 and R20,
+- The tile: `SIGNOFF PASS` from a clean checkout in R29, R25, R22 and R20,
   after leakage recovery.
-- The top's misses of R21: LVS (the tile's recovery had moved its tap cells
-  to a master the top does not use; recovery now leaves tap, fill and decap
-  cells alone) and slew on the column bus (a repeater at least every 90 um).
-  Both pass in R22.
+- The units' places at the top: the APB slave at the west end and each
+  pair merge under its tile pair, held by anchors that move their
+  registers before the chains are stitched (R27). R29's placement has all
+  five in place, and `make check-floorplan` now fails where one is not
+  (seen to fail on R25's placement).
 - Leakage recovery at both levels in a full run (R22), with the Vt mix met
   at every level, and timing met after it at SS and FF in both modes.
+  Sign-off's own power check can read the database before recovery
+  (`-D database=5_route` at the tile): 43.6 uW of leakage at TT before and
+  9.0 uW after in R29's tile.
 - Own checks run by `make signoff` on both levels' final netlists, all
   passing in R22: scan shift, four-state reset simulation from all-X and
   random starts, Vt shares, flat timing with each tile's parasitics and
@@ -122,50 +121,31 @@ Closed:
   views are of a top that is not signed off).
 
 Open:
-- **The top's sign-off.** R22 failed slew on 67 pins behind drivers that
-  recovery slowed (R24 showed the take-back clearing them); R25, which
-  carries the take-back, stopped in the top's leakage stage on one pin
-  that no flavour of its driver could bring under 320 ps, one of 13 that
-  the routed ECO round had left over the limit once the 90 um repeater
-  rule applied to the column bus alone. No clean `make signoff` has
-  signed off the top, so there is no release.
-- Changes after R25's commit `1a77fe2`, not yet in a full run: the 90 um
-  repeater rule on every design repair at the top again (R25's cause),
-  each pair merge's own capture register (RTL), and the unit anchors at
-  the top (R27, below). The own checks and the hand-off views did not run
-  in R25; their last results are R22's.
+- **The top's sign-off.** No clean `make signoff` has signed off the top,
+  so there is no release. R29 is the next attempt (Targets).
 - The ECO round's incremental route stops on a kept pin without an access
-  point (DRT-1231), and every signal net is then routed again (R19 to
-  R22); the timing round by Vt flavour takes back what that costs.
+  point (DRT-1231), and every signal net is then routed again (R19 to R22,
+  R25, R29); the timing round by Vt flavour takes back what that costs.
   Clearing the stopped pin's net only moved the stop to the next kept
-  scan-enable pin, at 23 to 34 minutes an attempt (R26).
-- The APB slave and pair merges 0 and 3 are not where the plan puts them
-  in any full run. Three attempts are recorded (R19 regions, R23 anchors
-  with one shared capture register and with one a pair). The fourth (R27)
-  gives each pair merge its own capture register in the RTL, moves the
-  units' registers before the chains are stitched, places the rest afresh
-  around them and holds the configuration's compute side at the centre:
-  every unit was in its place after placement, and setup at global route
-  was -21.6 ps at SS against R25's -23.6 ps without anchors; with the 90 um
-  rule on every net again, -6.0 ps and hold -0.3 ps (trial E). The flow now
-  anchors the units; no full run has carried it, so the floorplan check
-  still reports their places without judging them (`signoff/pending`).
-- The top's clock tree: the 5% derate costs 39 to 64 ps on paths whose
-  launch and capture part early in a 640 ps tree (R17). On R22's final top
-  (`flow/derate_report.tcl`) the worst setup path's launch and capture
-  clock paths part after 111 ps, at the fourth buffer, and then run 564 and
-  521 ps each on their own: the derate costs it 54.3 ps; the worst hold
-  path parts at the tree's root buffer and the derate costs it 28.8 ps. The tiles' own tree takes 361 ps from
-  the port to a tile's clock pin at SS, and the top's registers wait for
-  it through delay buffers. A trunk along the strip was estimated, not
-  built.
+  scan-enable pin (R26).
+- The top's clock tree. The tree builder puts the 53 clock gates on a tree
+  of their own beside the registers' tree, and the two join only at the
+  root, so the SRAM address paths (ring slice registers behind the ingress
+  gate into an SRAM hung on the registers' tree) share 92 ps of some
+  620 ps of clock, and the 5% derate costs them 55 ps (R30; 54.3 ps on
+  R22's final top, 59.0 ps on R28's). Feeding each SRAM's clock from the
+  net that feeds its ring slice's ingress gate cut that to 11 ps after the
+  clock stage and took 301 repair buffers out by global route, where the
+  repair had spent the margin (R30, trial S). Moving the gates onto the
+  registers' tree did not balance. Not in the flow; no full run has
+  carried a change to the tree.
 - Scan shift writes random words into the SRAMs, since their enables are not
   gated by `scan_en` (review row R15); the integration notes ask for a table
   reload after any scan test.
 - The top is 2.6 times its first estimate of cells, because of the tile
   feeds' and merges' registers (specification, Size).
-- Release 1.0 is not made: the top is not signed off, and
-  `signoff/pending` holds rows, so `signoff run --release` was not run.
+- Release 1.0 is not made: the top is not signed off, so `signoff run
+  --release` was not run. `signoff/pending` is empty.
 
 ## Using it
 
@@ -188,5 +168,7 @@ in about 22 minutes beside two layout runs.
 | `make top-eco` | the ECO round on the top's routed database |
 | `make tile-leakage`, `top-leakage` | leakage recovery on a level's last routed database |
 | `make images` | pictures of both final layouts and the top's floorplan, copied by hand to `doc/images` |
-| `env LEVEL=eid_top DATABASE=... SPEF=... openroad -exit flow/derate_report.tcl` | where the worst setup and hold paths' clock paths part, and what the derate costs there |
+| `make integration-figures RUN=...` | the integration notes' tables from a finished build into `doc/integration_figures.rst` |
+| `env LEVEL=eid_top DATABASE=... SPEF=... openroad -exit flow/derate_report.tcl` | where the worst setup and hold paths' clock paths part, and what the derate costs there (`SPEF=placement` after the clock stage; `TO` or `FROM` as `master:pin`) |
+| `python3 flow/leakage_split.py .../power/instances.tsv` | leakage at TT by group from a sign-off power run |
 | `env DATABASE=build/eid_top/3_place.odb OUTPUT=... openroad -gui -exit flow/unit_image.tcl` | the top's placement with the planned units' registers highlighted (with `QT_QPA_PLATFORM=offscreen`) |
