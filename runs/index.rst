@@ -300,6 +300,16 @@ view and are estimates.
      - clean
      - --
      - ``r28_top_signoff_past_the_slew_stop.rst``
+   * - R29
+     - both
+     - ``make signoff`` from a clean checkout of ``553a745`` (anchors, capture registers, 90 um rule on every repair): tile ``SIGNOFF PASS``; top under way
+     - tile +20.1; top -6.0 at global route
+     - -6.0 (top, global route)
+     - tile +11.8; top -0.3 at global route
+     - 0
+     - tile clean
+     - 3,806.6 (tile)
+     - ``r29_clean_make_signoff.rst``
    * - R30
      - top
      - clock stage on trial E's placement: the clock gates' own tree parts every SRAM address path at the root; moving the gates onto the registers' tree does not balance; each SRAM clocked from its ring slice's gate feed (S) cuts the derate's cost on its paths from 55 to 11 ps
