@@ -6,7 +6,7 @@ R29: make signoff from a clean checkout, with the unit anchors
 on a checkout that did not move, followed by ``make handoff``. Against R25's
 commit it carries the 90 um repeater rule on every design repair at the top
 again (R25's cause), each pair merge's own capture register (RTL), and the
-unit anchors (R27). The clock stage trials of R30 and a helper's OpenROAD
+unit anchors (R27). The clock stage trials of R30 and other OpenROAD
 sessions ran beside it at 4 threads until global route, so the stage times
 of this run are longer than R25's where they overlapped.
 
