@@ -79,6 +79,12 @@ on ``3_place.odb``)::
   pair merge 3: 372 registers centred at 805.8 18.2 um, place 760.8 0.5 to 850.8 28.6 um
   check_floorplan: build/eid_top/3_place.odb passes
 
+.. figure:: ../doc/images/eid_top_units_r29.png
+
+   R29's placement with the registers of the APB slave (west end), the
+   compute side of configuration (centre, north band) and the four pair
+   merges (south band) highlighted (``flow/unit_image.tcl``).
+
 The ECO round's incremental route got further than before, into its third
 pass, and then stopped on DRT-1231 on two scan inputs that it had not
 touched; every signal net is routed again::

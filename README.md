@@ -104,8 +104,9 @@ Closed:
 - The units' places at the top: the APB slave at the west end and each
   pair merge under its tile pair, held by anchors that move their
   registers before the chains are stitched (R27). R29's placement has all
-  five in place, and `make check-floorplan` now fails where one is not
-  (seen to fail on R25's placement).
+  five in place (doc/images/eid_top_units_r29.png), and `make
+  check-floorplan` now fails where one is not (seen to fail on R25's
+  placement).
 - Leakage recovery at both levels in a full run (R22), with the Vt mix met
   at every level, and timing met after it at SS and FF in both modes.
   Sign-off's own power check can read the database before recovery
