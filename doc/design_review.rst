@@ -228,3 +228,20 @@ run and passed is kept in the README's list of what is open.
        (specification, Timing budgets); the narrower rule had not given the
        SRAM address paths back their 25 ps at global route.
      - The next clean full run.
+   * - R20
+     - medium
+     - The tree builder takes the top's 53 clock gates for macros and gives
+       them a tree of their own, joined to the registers' tree only at the
+       root. The SRAM address paths launch behind a ring slice's ingress
+       gate and are captured at an SRAM hung on the registers' tree, so
+       their clock paths share 92 ps of about 620 ps and the 5% derate
+       costs them 55 ps after the clock stage (R30); on the final tops of
+       R22 and R28 the derate cost the worst setup path 54 and 59 ps.
+     - Not yet in the flow. Feeding each SRAM's clock from the net that
+       feeds its ring slice's ingress gate, with buffers beside the SRAM up
+       to its old arrival, cut the derate's cost on the address paths to
+       11 ps and gave them 34 ps after the clock stage (R30, trial S); the
+       paths from the registers' tree into gate enables still part at the
+       root.
+     - A full run with the change, and ``flow/derate_report.tcl`` on its
+       final top.

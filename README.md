@@ -81,7 +81,7 @@ checkout); the top is not, and no release has been made.**
 ## Status
 
 Closed:
-- Specification, interface, review table (rows R1 to R19) and the notes for
+- Specification, interface, review table (rows R1 to R20) and the notes for
   chip integration (doc/integration.rst; R22's sign-off figures, R15's
   where no later run measured them). `make integration-figures` now writes
   their tables from a finished build.
