@@ -154,8 +154,8 @@ Tools: the `signoff` command (the project's sign-off), Yosys with
 `read_slang`, OpenROAD, OpenSTA, Verilator, Icarus Verilog, Python 3 and GNU
 make, with the ASAP7 platform under `$FLOW_HOME`. Results go to `build/`.
 The test command, which CI runs, is `make ci`. On a clean clone of commit
-`ae120e3` with an empty home folder it closed with `ci: 13 passed, 0 failed`
-in about 22 minutes beside two layout runs.
+`e56fcfd` with an empty home folder it closed with `ci: 13 passed, 0 failed`
+in about 28 minutes, at a lower priority beside R29's detailed routing.
 
 | command | what it does |
 |---|---|
