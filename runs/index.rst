@@ -302,10 +302,10 @@ view and are estimates.
      - ``r28_top_signoff_past_the_slew_stop.rst``
    * - R29
      - both
-     - ``make signoff`` from a clean checkout of ``553a745`` (anchors, capture registers, 90 um rule on every repair): tile ``SIGNOFF PASS``; top under way
-     - tile +20.1; top -6.0 at global route
-     - -6.0 (top, global route)
-     - tile +11.8; top -0.3 at global route
+     - ``make signoff`` from a clean checkout of ``553a745`` (anchors, capture registers, 90 um rule on every repair): tile ``SIGNOFF PASS``; top through the timing round, leakage stage under way
+     - tile +20.1; top +5.7 (flow, timing round)
+     - 0 (top, timing round)
+     - tile +11.8; top +1.4 (flow)
      - 0
      - tile clean
      - 3,806.6 (tile)

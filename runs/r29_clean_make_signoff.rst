@@ -38,6 +38,8 @@ The top
      - cts
      - groute
      - route
+     - eco
+     - timing
    * - seconds
      - 107
      - 308
@@ -45,6 +47,8 @@ The top
      - 539
      - 1,446
      - 5,021
+     - 6,995
+     - 136
 
 The placement is trial E's of R27, and so are the clock stage and global
 route, to the picosecond:
@@ -67,6 +71,12 @@ route, to the picosecond:
    * - after detailed route, setup (TNS) / hold (TNS)
      - -22.3 / -18.6 ps
      - -31.5 (-151.9) / -26.8 ps (-1,460.5)
+   * - after the ECO round, setup (TNS) / hold
+     - -6.2 / +4.1 ps
+     - -41.0 (-462.5) / +8.5 ps
+   * - after the timing round, setup / hold
+     - +6.4 / +4.1 ps
+     - +5.7 / +1.4 ps
 
 The anchors put every planned unit in its place (``make check-floorplan``
 on ``3_place.odb``)::
@@ -93,3 +103,17 @@ touched; every signal net is routed again::
   [ERROR DRT-1231] Pin tbl_wdata\[30\]$_SDFF_PN0_/SI does not have access point
   [ERROR DRT-1231] Pin gen_quad\[0\].u_merge_quad.merged\[165\]$_DFF_P_/SI does not have access point
   eco: 63770 wires removed, every signal net is routed again
+  eco: routed by the full route
+
+The full route again cost setup (-41.0 ps), and the timing round by Vt
+flavour took it back. Unlike R25's, the timing round's database has no pin
+over the slew limit at SS (OpenSTA in OpenROAD on ``5_4_timing.odb`` with
+its SPEF)::
+
+  gen_quad[0].u_merge_quad.merged[158]$_DFF_P_/D  320.00  302.55   17.45 (MET)
+
+The leakage stage started at 08:49 UTC. Its result, the top's final stage,
+sign-off, the own checks and the hand-off views had not come when this
+record was written. Sign-off's power check on the timing round's database
+(``-D database=5_4_timing``), for leakage before recovery, was started
+beside it.

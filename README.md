@@ -38,9 +38,12 @@ checkout); the top is not, and no release has been made.**
   anchors. Its tile signed off with R25's and R22's figures. Its top put
   every planned unit in its place and reached global route at -6.0 ps of
   setup and -0.3 ps of hold at SS and FF (trial E of R27 gave the same);
-  after detailed routing -31.5 and -26.8 ps; the ECO round's incremental
+  after detailed routing -31.5 and -26.8 ps. The ECO round's incremental
   route stopped on DRT-1231 once more, in its third pass, and every signal
-  net is being routed again.
+  net was routed again (-41.0 ps); the timing round took the top to
+  +5.7 ps of setup and +1.4 ps of hold, with no pin over the slew limit
+  (worst 302.6 ps at SS, where R25 had 13 over). Its leakage stage started
+  at 08:49 UTC; the top's sign-off is not in this commit.
 - R22's top gives `SIGNOFF FAIL` with 28 checks passed and one failed:
   slew at SS on 67 pins behind drivers that its leakage recovery had made
   slower. R25 carried the take-back of such drivers, and stopped in the
