@@ -146,7 +146,8 @@ Candidate output
 ----------------
 
 A complete crossing whose column 0 came in cycle 0 gives its output in cycle
-``L = 48 / ENGINES + 36`` (52 at the planned three engines), and only then.
+``L = 48 / ENGINES + 36``, which is 48 cycles at the four engines of this
+design, and only then.
 In that cycle slot 0 holds the best candidate and the slots follow the sort
 order (higher ET sum, then lower eta, then lower phi). Slots past the last
 candidate have ``cand_valid`` low. In every slot with ``cand_valid`` low, and

@@ -13,8 +13,7 @@ times in one row. ``eid_top`` holds the twelve ring slices with their SRAMs,
 the crossing sequencer, the tile feeds, the merge, the APB slave and the
 configuration and table access. Ports and registers are listed in the
 interface document (Russellite-EID interface). This document gives the
-arithmetic, the schedule and the implementation plan, and wins over the
-architecture plan where the two differ.
+arithmetic, the schedule and the implementation plan.
 
 Arithmetic
 ----------
@@ -263,9 +262,9 @@ its issue cycle. Column ``s`` issues in cycles ``S + (s - 1) N / 4 + 1`` to
      - S + 26
 
 At two engines the margin of slot 3 is zero: its last read and the write that
-replaces it fall in the same cycle, and the read still sees the old word. The
-testbench asserts that no slot is rewritten while a window of the previous
-crossing still needs it.
+replaces it fall in the same cycle, and the read still sees the old word. An
+assertion in the issue control checks in every simulation that no slot is
+rewritten while a window of the previous crossing still needs it.
 
 At two engines the engines already issue the next crossing's windows while
 the local-maximum and threshold stages still judge the previous one. Every
@@ -334,11 +333,13 @@ Top microarchitecture
 * A column with ``col_valid`` low, or a start, in cycles 2 to 18 clears the
   crossing's alive flag, which stops the remaining strobes. The crossing is
   complete when column 17 arrives good.
-* The ratio bin is split in two. ``eid_ratio_bins`` at the centre turns the
-  crossing's constants into the bin of each quotient 0 to 15, and each ring
-  slice finds its quotient with 15 carry-save sign tests of
-  ``8 * short >= j * long``, then selects the bin. The constants then stay off
-  the adder paths of the bin stage.
+* The ratio bin is split in two. At the centre, ``eid_ratio_bins`` turns each
+  bank's constants into the bin of each quotient 0 to 15. Each ring slice
+  finds its quotient with 15 carry-save sign tests of
+  ``8 * short >= j * long`` and selects the bin of the active bank on a start
+  column, which its own start register marks, and of the crossing's bank on
+  every other column. The constants then stay off the adder paths of the
+  bin stage.
 * The crossing number store has two entries, filled in turn when a crossing
   completes. Each entry counts its crossing's cycles and raises the capture
   strobes at cycles ``N + 29`` (pair merges), ``N + 31`` (quad merges),
@@ -371,11 +372,11 @@ Units
    * - ring slice (x12)
      - top
      - ``eid_ring_slice``
-     - ingress registers of its tower, tower ET, energy bin, the quotient of short over long, SRAM port arbitration, read register with the zero words
+     - ingress registers of its tower, its own start register and bank select, tower ET, energy bin, the quotient of short over long, SRAM port arbitration, read register with the zero words
    * - ratio bin table
      - top, centre
      - ``eid_ratio_bins``
-     - the ratio bin of each quotient 0 to 15 from the crossing's ratio constants, sent to every ring slice
+     - the ratio bin of each quotient 0 to 15 for both banks' ratio constants, sent to every ring slice
    * - SRAM wrapper (x12)
      - top
      - ``eid_sram_256x32``
@@ -383,7 +384,7 @@ Units
    * - crossing sequencer
      - top, centre
      - ``eid_sequencer``
-     - start rule, column counter, crossing numbers, slot and start strobes, capture strobes, drop count
+     - start rule, slot strobe register, crossing number store, ``pair_next`` and the quad, final and output strobes, drop count
    * - tile feed (x8)
      - top
      - ``eid_tile_feed``
@@ -391,7 +392,7 @@ Units
    * - merge
      - top, south band
      - ``eid_merge_pair``, ``eid_merge_eight``, ``eid_merge_output``
-     - 32 sorted-by-four candidates to the sorted eight, as a chain along the south band
+     - 32 sorted-by-four candidates to the sorted eight through four pair merges, two quad merges and the final merge along the south band
    * - APB slave
      - top, west end
      - ``eid_apb_slave``
@@ -575,7 +576,8 @@ Twelve ``fakeram7_256x32`` macros (256 words of 32 bits, single port,
 A ring's SRAM is read in the bin stage of every valid column (the ingress
 register's ``col_valid``), valid crossing or not. A table access takes the
 first cycle in which the ingress register holds no valid column. Chip enable
-is low in every other cycle, and the read register loads only after a read.
+is low in every other cycle, and the read register loads only after a lookup
+or with the zero word.
 
 Configuration
 -------------
@@ -633,10 +635,11 @@ Clocks, resets and modes
   read (slots, operands, sums, SRAM read registers) have no reset.
 * Each tile feed retimes the compute reset for its tile through one more flop,
   so the tiles leave reset one cycle after the top.
-* Every clock-gate enable includes its domain's reset, so a synchronous reset
-  reaches every flop behind a gate.
-* Each domain's synchronized reset is synchronized again into the other
-  domain and clears that side of both handshakes.
+* Every clock gate in front of flops with a reset has that reset in its
+  enable, so a synchronous reset reaches every such flop behind a gate.
+* The ``pclk`` reset, synchronized into ``clk``, clears the compute side of
+  both handshakes. The compute reset, synchronized into ``pclk``, ends a
+  table access with an error and keeps a pending configuration request.
 * ``rst_n`` alone: the compute domain drops its columns and outputs,
   ``cand_valid`` is low, the compute-side configuration (both banks) and
   table request are cleared, and a table access over APB ends with
@@ -769,8 +772,9 @@ Power grid
 ----------
 
 The tile has M1 rails and M5 and M6 straps, with its supply pins on M6. The
-top adds an M8 and M9 mesh fed from a modelled bump array, joined to the
-tiles' M6 pins and the SRAMs' M4 pins by stacked vias. The static IR-drop limit
+top has M5 to M7 straps and an M8 and M9 mesh fed from a modelled bump
+array. The tiles' M6 pins are joined to the M7 straps and the SRAMs' M4
+pins to M5. The static IR-drop limit
 of 3% per rail is shared out as 1% inside a tile and 2% at the top, counted at
 3 mW per SRAM.
 
@@ -805,7 +809,7 @@ Timing budgets
   8 ps for hold, and 5% OCV. In ``shift`` every port has 40% of the 10 ns
   period.
 * The long path is the column bus from a ring slice's read register to the
-  farthest tile feed register, about 610 um. It has a whole cycle and nothing
+  farthest tile feed register, up to about 480 um. It has a whole cycle and nothing
   else. If placed timing misses, a stage goes in the middle of each half,
   using the latency margin. Every design repair at the top puts a
   repeater at least every 90 um, and placement reports the longest stage
@@ -840,15 +844,15 @@ whose taps had moved to RVT failed it with every n-well (R21). A round
 that leaves an endpoint under its floor takes back its cells on the path's
 nets, then within 20, 60 and 180 um of the path, before it undoes the whole
 round. Last, every driver of a pin over its slew limit at SS moves one
-flavour faster until none is over: recovery judged slack only, and in R22
-it left 67 pins over 320 ps behind ten slower drivers. ``make check-vt`` counts the tile, the top's own cells
+flavour faster until none is over, because recovery judged slack only, and
+in R22 it left 67 pins over 320 ps behind ten slower drivers. If a pass
+moves no driver and a pin is still over, the stage stops with an error. ``make check-vt`` counts the tile, the top's own cells
 and the whole block (the top with eight tiles).
 
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``1c0372f``, the last one that changed a file
-under ``rtl/``. Every later RTL change needs a reason from a report, a review
+The RTL was frozen at commit ``1c0372f``. Every later RTL change needs a reason from a report, a review
 finding or a failing test, given in its commit message and in the run
 record that asked for it.
 
@@ -856,8 +860,7 @@ Changes after the freeze:
 
 - ``eid_tile_control``: the slot-reuse assertion arms after ``rst_n`` has been
   low for eight cycles, not one. Reason: a failing test, the top's gate-level
-  simulation from a random start (run R13, signoff/pending row
-  ``eid_top:gatesim``), in which the feed registers dropped a tile's
+  simulation from a random start (run R13), in which the feed registers dropped a tile's
   ``rst_n`` for one cycle before the top was reset. The history register and
   flag drive nothing but the assertion, and synthesis removes them.
 - ``eid_ring_slice``, ``eid_sequencer``, ``eid_config``, ``eid_top``: each
