@@ -214,8 +214,9 @@ run and passed is kept in the README's list of what is open.
        SS one flavour faster until none is over (specification, Vt and
        leakage).
      - On R22's recovered top it cleared all 67 pins with ten cells, and
-       the top's electrical check then passed (R24, outside make); the next
-       clean full run.
+       the top's electrical check then passed (R24, outside make). In R29,
+       a clean full run, it brought 38 pins back with ten drivers, and the
+       top's electrical check passed (worst 318.4 ps at SS).
    * - R19
      - high
      - With the 90 um repeater rule on the column bus alone, the routed ECO
@@ -227,7 +228,8 @@ run and passed is kept in the README's list of what is open.
      - Every design repair at the top takes the 90 um rule again
        (specification, Timing budgets); the narrower rule had not given the
        SRAM address paths back their 25 ps at global route.
-     - The next clean full run.
+     - R29: no pin over the limit after the timing round (worst 302.6 ps
+       at SS), and the top's electrical check passed after recovery.
    * - R20
      - medium
      - The tree builder takes the top's 53 clock gates for macros and gives
@@ -243,5 +245,22 @@ run and passed is kept in the README's list of what is open.
        11 ps and gave them 34 ps after the clock stage (R30, trial S); the
        paths from the registers' tree into gate enables still part at the
        root.
-     - A full run with the change, and ``flow/derate_report.tcl`` on its
-       final top.
+     - Open. ``flow/derate_report.tcl`` on R29's final top, which does not
+       carry the change: the worst setup path shares 110.7 ps of clock and
+       the derate costs it 52.4 ps.
+   * - R21
+     - high
+     - The flow never measured port skew or clock-pin slew at TT, which
+       sign-off checks at every corner and at TT. In R29 the tree builder
+       left the start registers of ring slices 2 to 5 on one leaf 72.8 ps
+       after the mean arrival at SS (limit 47.05 ps), with hold buffers on
+       ``col_start`` sized to that late clock, and tile feed 0's data-gate
+       leaf slewed to 67.0 ps at TT at its two far registers (limit 60 ps).
+       The top's sign-off failed on these alone.
+     - A clock round after leakage recovery moves each port register more
+       than 42 ps off the mean to the nearest leaf of the same source near
+       the mean, splits each leaf whose registers slew over 52 ps at TT,
+       repairs the paths that change, routes the touched nets, and checks
+       the routed result against sign-off's limits in sessions at SS, FF
+       and TT (specification, Vt and leakage).
+     - R31 on R29's recovered top; the next full run.

@@ -10,26 +10,26 @@ merge fills the south band. Columns enter on the north edge and candidates
 leave on the south edge. Ports and registers are defined in Russellite-EID
 interface, and the constraints in Russellite-EID timing constraints.
 
-Figures come from run R15 (``make signoff`` from a clean checkout of commit
-``7ca1058``), read from its final database and parasitics or from its
-sign-off reports, except where a table names run R22 (``make signoff`` from
-a clean checkout of ``907cf7b``), whose sign-off figures are gathered under
-Sign-off figures of R22. Figures that rest on the SRAM's typical-only timing model
-are marked as estimates. The outline is held fixed in the flow (Russellite-EID
-specification, Floorplan), so later runs keep it.
+Figures come from run R29 (``make signoff`` from a clean checkout of commit
+``553a745``), read from its final database and parasitics or from its
+sign-off reports by ``make integration-figures``, which also writes them
+to Russellite-EID integration figures of R29. R29's top is not signed off
+(Open items). Figures that rest on the SRAM's typical-only timing model
+are marked as estimates. The outline is held fixed in the flow
+(Russellite-EID specification, Floorplan), so later runs keep it.
 
 Outline
 -------
 
-.. table:: Outline (R15)
+.. table:: Outline (R29)
 
-   ============  =================  =================  =======================================
+   ============  =================  =================  ===================================================
    level         die (um)           core (um)          placed at
-   ============  =================  =================  =======================================
+   ============  =================  =================  ===================================================
    ``eid_top``   923.076 x 146.070  921.996 x 144.990  --
-   ``eid_tile``  106.704 x 56.970   105.624 x 55.890   8 at y = 28.56, x = 6.576 to 809.808, N
-   SRAM          8.36 x 42.00       --                 12 at y = 103.44, x = 363.42 to 559.74
-   ============  =================  =================  =======================================
+   ``eid_tile``  106.704 x 56.970   105.624 x 55.890   8 at y = 28.560, x = 6.576 to 809.808, N
+   SRAM          8.360 x 42.000     --                 12 at y = 103.440, x = 363.420 to 551.380, FN and N
+   ============  =================  =================  ===================================================
 
 The south band runs from y = 0 to 28.56 um, the tile row to 85.53 um and the
 north band to the top edge. The channels between tiles are 8.02 to 8.06 um
@@ -46,7 +46,7 @@ on a 0.096 um pitch, bit 0 westmost on the north and south edges and
 northmost on the west and east edges. The block has 834 signal pins. Its
 supply pins are the M9 straps (Supply grid and bumps).
 
-.. table:: Signal pins (R15)
+.. table:: Signal pins (R29)
 
    ========================================  ====  =====  =====  =======================
    ports                                     pins  edge   layer  span (um)
@@ -68,7 +68,7 @@ The column pins of ring ``r`` sit above that ring's SRAM as one group of 20
 pins over 1.824 um, ``col_long[10r+9:10r]`` followed by
 ``col_short[10r+9:10r]``.
 
-.. table:: West end of each ring's column pins (R15)
+.. table:: West end of each ring's column pins (R29)
 
    ======  =======  =======  =======  =======  =======  =======
    ring    0        1        2        3        4        5
@@ -94,15 +94,15 @@ Each net's straps repeat every 6 um, with VSS and VDD alternating 3 um apart.
 M9 runs from y = 2.7 to 145.3 um and M8 from x = 2.3 to 922.3 um. Stacked
 vias join the mesh to the tiles' M6 supply pins and the SRAMs' M4 pins.
 
-.. table:: Top supply straps (R15)
+.. table:: Top supply straps (R29)
 
-   =====  ==========  ==========  ======================  =======================
-   layer  direction   width (um)  VSS                     VDD
-   =====  ==========  ==========  ======================  =======================
-   M9     vertical    1.6         154 at x = 3.54 + 6k    153 at x = 6.54 + 6k
-   M8     horizontal  1.6         24 at y = 3.54 + 6k     24 at y = 6.54 + 6k
-   M7     vertical    0.544       88 at x = 2.54 + 10.8k  89 at x = 3.308 + 10.8k
-   =====  ==========  ==========  ======================  =======================
+   =====  ==========  ==========  =========================================================  ===============================================================
+   layer  direction   width (um)  VSS                                                        VDD
+   =====  ==========  ==========  =========================================================  ===============================================================
+   M9     vertical    1.6         154 at x = 3.54 + 6k                                       153 at x = 6.54 + 6k
+   M8     horizontal  1.6         24 at y = 3.54 + 6k                                        24 at y = 6.54 + 6k
+   M7     vertical    0.544       86 at x = 2.54 + 10.8k, 2 more at x = 461.904 and 461.968  86 at x = 3.308 + 10.8k, 3 more at x = 117.2, 461.136 and 461.2
+   =====  ==========  ==========  =========================================================  ===============================================================
 
 The sign-off run assumes a checkerboard of 36 x 5 bumps at a 25 um pitch
 with 16 um pads, centred on the die. The first bump is VDD at
@@ -114,22 +114,23 @@ VDD and 624 on VSS (``signoff/eid_top.power.toml``). If the chip's bump map
 differs, the points must be written again by ``flow/power_sources.py`` from
 the new map, and the drop checked again.
 
-.. table:: Static IR drop against 3% per rail (R15, estimates)
+.. table:: Static IR drop per rail (R29, estimates)
 
-   ====  =================================  ==============  =============
-   rail  top, limit 2%                      tile, limit 1%  both
-   ====  =================================  ==============  =============
-   VDD   1.45% (10.2 mV) at ring 8's SRAM   0.20%           at most 1.65%
-   VSS   1.44% (10.1 mV) at ring 10's SRAM  0.30%           at most 1.74%
-   ====  =================================  ==============  =============
+   ====  =================================  ==============  ==============
+   rail  top, limit 2%                      tile, limit 1%  both, limit 3%
+   ====  =================================  ==============  ==============
+   VDD   1.42% (9.9 mV) at ring 8's SRAM    0.20% (1.4 mV)  at most 1.61%
+   VSS   1.48% (10.4 mV) at ring 10's SRAM  0.30% (2.1 mV)  at most 1.78%
+   ====  =================================  ==============  ==============
 
 The drop is static, at TT and 0.7 V, with the power of the sign-off
 workload. The worst points of the top and of a tile lie in different places,
 so the sum is an upper bound. The drop in the bumps, the package and the
-chip's own supply is not in these figures. The block draws 127.5 mW at TT
-(estimate), about 182 mA per rail or 2 mA a bump. The twelve SRAMs take
-6.0 mW each in that analysis and stand side by side at x = 363 to 560 um,
-so the bumps over the SRAM row carry the most current.
+chip's own supply is not in these figures. The block draws 126.0 mW at TT
+(estimate), about 180 mA per rail or 2 mA a bump. The twelve SRAMs take
+3.0 mW each in that analysis (the specification's figure) and stand side
+by side at x = 363 to 560 um, so the bumps over the SRAM row carry the most
+current.
 
 Clocks
 ------
@@ -144,32 +145,31 @@ derate.
 
 Insertion delay is the rising arrival from the clock pin, taken midway
 between the early and the late arrival with the SDC's derates, as the
-sign-off clock figures take it. We measured it in OpenROAD on R15's final
+sign-off clock figures take it. We measured it in OpenROAD on R29's final
 database and parasitics, one corner a session, and the top-register figures
 equal sign-off's own. Tile flops count the tile's clock pin plus its view's
-insertion (208.8 to 269.7 ps at SS, 154.9 to 199.8 ps at TT, 123.5 to
-160.4 ps at FF), with the view's midpoint for the mean. The recovered tile of
-R16 moves the view's figures by less than 0.3 ps.
+insertion (208.6 to 269.5 ps at SS, 154.8 to 199.6 ps at TT, 123.4 to
+160.2 ps at FF), with the view's midpoint for the mean.
 
-.. table:: Clock insertion delay, min / mean / max (ps, R15)
+.. table:: Clock insertion delay, min / mean / max (ps, R29)
 
    ==============================  =======  =====================  =====================  =====================
    sinks                           count    SS                     TT                     FF
    ==============================  =======  =====================  =====================  =====================
-   ``clk``, top registers          6,916    620.9 / 667.4 / 759.7  469.9 / 507.2 / 584.3  383.6 / 416.1 / 485.1
-   ``clk``, tile flops             8 tiles  596.4 / 652.6 / 706.7  450.2 / 496.6 / 541.1  366.3 / 407.3 / 446.3
-   ``clk``, tile clock pins        8        387.6 / 413.3 / 437.0  295.3 / 319.3 / 341.3  242.8 / 265.3 / 285.9
-   ``clk``, SRAM pins (estimates)  12       690.9 / 724.5 / 746.2  518.6 / 547.8 / 567.1  421.7 / 448.7 / 466.6
-   ``pclk``, registers             682      328.0 / 346.1 / 359.9  252.3 / 265.9 / 276.2  211.4 / 222.4 / 230.8
+   ``clk``, top registers          6,931    595.9 / 650.0 / 771.5  440.1 / 489.9 / 597.2  352.3 / 399.2 / 497.9
+   ``clk``, tile flops             8 tiles  617.4 / 656.3 / 694.9  467.3 / 497.6 / 526.8  380.4 / 406.5 / 431.2
+   ``clk``, tile clock pins        8        408.8 / 417.2 / 425.4  312.5 / 320.4 / 327.3  257.0 / 264.7 / 271.0
+   ``clk``, SRAM pins (estimates)  12       659.4 / 705.1 / 723.2  495.2 / 534.8 / 552.4  402.3 / 438.7 / 455.3
+   ``pclk``, registers             682      205.3 / 216.5 / 232.1  148.4 / 156.7 / 168.0  117.2 / 123.8 / 132.7
    ==============================  =======  =====================  =====================  =====================
 
 The chip's clock tree should treat each clock pin as a sink with the mean
-insertion delay of the top's registers, 667.4 ps for ``clk`` and 346.1 ps
-for ``pclk`` at SS in R15 (641.5 and 365.0 ps in R22, Sign-off figures of
-R22). That mean is also the reference of the port budgets, so
-the chip's flops on the column, candidate and APB interfaces must be
-balanced against it. Sign-off keeps every port register within 47.1 ps of
-the mean. In R15 one register misses, ``u_sequencer.start_q`` at 70.4 ps.
+insertion delay of the top's registers, 650.0 ps for ``clk`` and 216.5 ps
+for ``pclk`` at SS in R29. That mean is also the reference of the port
+budgets, so the chip's flops on the column, candidate and APB interfaces
+must be balanced against it. Sign-off keeps every port register within
+47.05 ps of the mean. In R29 four registers miss, the start registers of
+ring slices 2 to 5 at 72.8 ps (Open items).
 
 Port budgets
 ------------
@@ -184,33 +184,33 @@ only until that edge, and the chip's path from the pin must cover its own
 capture flop's hold. Inputs, clock ports included, are timed with a
 ``BUFx4_ASAP7_75t_R`` driver and outputs with 10 fF.
 
-.. table:: Port budgets, max / min, and R15 slack, setup at SS / hold at FF (ps)
+.. table:: Port budgets, max / min, and R29 slack, setup at SS / hold at FF (ps)
 
    ==================  ========  ===============  ===============  ================
    ports               clock     func             shift            slack, SS / FF
    ==================  ========  ===============  ===============  ================
-   ``col_*``           ``clk``   425 / 0          4000 / 0         +51.1 / +1.8
-   ``cand_*``          ``clk``   470 / 0          4000 / 0         +297.2 / +25.6
-   ``scan_in[15:0]``   ``clk``   376.4 / 0        4000 / 0         +70.4 / +3.3
-   ``scan_out[15:0]``  ``clk``   376.4 / 0        4000 / 0         +69.3 / +37.4
-   ``apb_*`` inputs    ``pclk``  4000 / 0         4000 / 0         +567.2 / +100.2
-   ``apb_*`` outputs   ``pclk``  4000 / 0         4000 / 0         +567.2 / +201.9
-   ``scan_in[16]``     ``pclk``  4000 / 0         4000 / 0         +5588.7 / +144.6
-   ``scan_out[16]``    ``pclk``  4000 / 0         4000 / 0         +5324.1 / +325.3
-   ``rst_n``           ``clk``   941 / no hold    10000 / no hold  +185.3 / --
-   ``presetn``         ``pclk``  10000 / no hold  10000 / no hold  +9430.9 / --
+   ``col_*``           ``clk``   425 / 0          4000 / 0         +14.9 / +14.4
+   ``cand_*``          ``clk``   470 / 0          4000 / 0         +184.9 / +47.2
+   ``scan_in[15:0]``   ``clk``   376.4 / 0        4000 / 0         +135.1 / +21.5
+   ``scan_out[15:0]``  ``clk``   376.4 / 0        4000 / 0         +54.0 / +60.3
+   ``apb_*`` inputs    ``pclk``  4000 / 0         4000 / 0         +888.6 / +20.0
+   ``apb_*`` outputs   ``pclk``  4000 / 0         4000 / 0         +888.6 / +83.3
+   ``scan_in[16]``     ``pclk``  4000 / 0         4000 / 0         +5738.5 / +43.3
+   ``scan_out[16]``    ``pclk``  4000 / 0         4000 / 0         +4779.9 / +529.0
+   ``rst_n``           ``clk``   941 / no hold    10000 / no hold  +177.5 / --
+   ``presetn``         ``pclk``  10000 / no hold  10000 / no hold  +9708.9 / --
    ``scan_en``         --        held at 0        held at 1        not timed
    ==================  ========  ===============  ===============  ================
 
 We measured the slack in func mode with ``constraints/eid_top.func.sdc`` on
-R15's final database and parasitics, setup at SS and hold at FF.
+R29's final database and parasitics, setup at SS and hold at FF.
 ``apb_prdata``, ``apb_pready`` and ``apb_pslverr`` follow ``apb_paddr`` and
 the APB control inputs through logic in the access phase, so the chip's APB
 paths in and out share one ``pclk`` period. The worst of them,
-``apb_paddr[2]`` to ``apb_prdata[3]``, gives the +567.2 ps above. The hold
-margin of ``col_*`` is thin. R15's flat timing, which counts from the mean
-over the tiles' flops as well, misses it by 9.3 ps at FF into the ring
-slices. The chip should not count on the 0 ps minimum until that is fixed.
+``apb_paddr[10]`` to ``apb_prdata[3]``, gives the +888.6 ps above. R29's
+flat timing of the top with its eight tiles, which counts from the mean
+over the tiles' flops as well, passes with +3.2 ps of setup at SS and
++8.3 ps of hold at FF.
 
 Resets
 ------
@@ -235,11 +235,11 @@ synchronous one. The outputs therefore clear on clock edges, not at once.
   10 ns) with both clocks running. This covers both synchronizers, the
   cross-domain ones and the clearing of both handshakes (Russellite-EID
   interface, Clocks and resets). The bench case ``test=reset_min`` passed in
-  R15's sign-off run.
+  R29's sign-off run.
 * The resets can be asserted and released in any order and at any time
   relative to traffic. ``cand_*`` are zero from the fourth ``clk`` cycle
   after ``rst_n`` falls.
-* R15's final netlists leave reset correctly from all-X and from random
+* R29's final netlists leave reset correctly from all-X and from random
   starts (``make check-reset``, 27 cases at the top).
 * ``rst_n`` alone keeps the SRAM contents and reloads the committed
   configuration. ``presetn`` alone returns the registers and the committed
@@ -250,25 +250,30 @@ synchronous one. The outputs therefore clear on clock edges, not at once.
 Scan
 ----
 
-The block has 17 chains of ``SDFHx1`` flops, 46,229 flops in all. Only the
+The block has 17 chains of ``SDFHx1`` flops, 46,244 flops in all. Only the
 first stages of the synchronizers (four in ``clk``, thirteen in ``pclk``)
 are on no chain. The flops are stitched by location at layout, and each
 build has its own order, listed in ``build/eid_top/scan_chains.txt``.
 
-.. table:: Scan chains (R15)
+.. table:: Scan chains (R29)
 
-   =======  ========  ===============  ===========================  ===============
-   chain    clock     flops            route                        at ``scan_out``
-   =======  ========  ===============  ===========================  ===============
-   0        ``clk``   5,528 (8 x 691)  chain 0 of tiles 0 to 7      true
-   1 to 6   ``clk``   5,520 (8 x 690)  chain ``k`` of tiles 0 to 7  true
-   7 to 15  ``clk``   768 each         top flops, north to south    true
-   16       ``pclk``  669              APB slave and ``pclk`` side  inverted
-   =======  ========  ===============  ===========================  ===============
+   =========  ========  ===============  ===========================  ===============
+   chain      clock     flops            route                        at ``scan_out``
+   =========  ========  ===============  ===========================  ===============
+   0          ``clk``   5,528 (8 x 691)  chain 0 of tiles 0 to 7      true
+   1 to 6     ``clk``   5,520 (8 x 690)  chain ``k`` of tiles 0 to 7  true
+   7 and 8    ``clk``   770 each         top flops                    true
+   9          ``clk``   769              top flops                    inverted
+   10 and 11  ``clk``   770 each         top flops                    true
+   12         ``clk``   769              top flops                    inverted
+   13 and 14  ``clk``   770 each         top flops                    true
+   15         ``clk``   769              top flops                    inverted
+   16         ``pclk``  669              top flops                    inverted
+   =========  ========  ===============  ===========================  ===============
 
 Chain ``k`` runs from ``scan_in[k]`` to ``scan_out[k]``. Chains 7 to 15
-take the top's ``clk`` flops in bands by height, chain 7 holding the ring
-slices and configuration and chain 15 the merge and output registers. A chain marked true shows at ``scan_out`` the bit given to
+take the top's ``clk`` flops in bands by height. A chain marked true shows
+at ``scan_out`` the bit given to
 ``scan_in`` as many cycles earlier as it has flops, and an inverted one its
 complement. A tile's chain 0 inverts, and its eight copies cancel. The
 longest chain sets the shift time, 5,528 cycles or 55.3 us a load at
@@ -276,17 +281,16 @@ longest chain sets the shift time, 5,528 cycles or 55.3 us a load at
 
 The shift mode (``constraints/eid_top.shift.sdc``) holds ``scan_en`` at 1,
 runs both clocks at 10 ns, still unrelated, and gives every port 4000 ps
-either way. Chain 16 needs its shift clock on ``pclk``. In shift, R15 has
-+567.2 ps of setup slack at SS (the APB path from ``apb_paddr`` to
-``apb_prdata``) and misses hold at FF by 2.5 ps on the same two scan paths
-into a quad merge as in func.
+either way. Chain 16 needs its shift clock on ``pclk``. In shift, R29 has
++5,035.3 ps of setup slack at SS (from ``apb_paddr[10]`` into an APB
+clock gate's enable) and +8.3 ps of hold at FF.
 
 * ``scan_en`` is held constant in both modes, and no mode times its change.
   It must settle before the first shift edge and before a capture edge.
   Capture at speed is not a signed-off mode.
 * Every clock gate takes its test enable from ``scan_en``, which clocks every
   flop in shift.
-* ``make check-scan`` shifted 128 random bits through all 17 chains of R15's
+* ``make check-scan`` shifted 128 random bits through all 17 chains of R29's
   final netlist, with both clocks on one 100 MHz source, both resets held
   low and every other input at 0. All chains passed with the resets
   asserted.
@@ -356,40 +360,40 @@ Estimates
 ---------
 
 The SRAM's Liberty model is typical only, and its cell delays take a 10%
-derate instead of 5%. These figures of R15 rest on it and are estimates:
+derate instead of 5%. These figures of R29 rest on it and are estimates:
 
-* the setup miss of 28.1 ps at SS on the SRAM address paths from
-  ``u_sequencer.start_q``, and all timing into and out of the SRAMs
-* the clock arrival at the SRAM clock pins
-* the power of 127.5 mW at TT, the 6.0 mW of each SRAM, and the leakage of
-  1.69 mW at TT, of which the SRAMs take 1.55 mW
-* the IR drop of 1.45% on VDD and 1.44% on VSS, whose worst points are at
+* all timing into and out of the SRAMs, and the clock arrival at their
+  clock pins
+* the power of 126.0 mW at TT, the 3.0 mW of each SRAM, and the leakage of
+  1.60 mW at TT, of which the SRAMs take 1.55 mW
+* the IR drop of 1.42% on VDD and 1.48% on VSS, whose worst points are at
   the SRAMs
 
-Sign-off figures of R22
+Sign-off figures of R29
 -----------------------
 
-From the sign-off reports of R22. The top of R22 is not signed off (slew at
-SS on 67 pins, Open items); its other checks pass.
+From the sign-off reports of R29. The top of R29 is not signed off
+(clocks, Open items); its other checks pass.
 
-.. table:: Sign-off figures (R22; the top's rest on the SRAM's typical-only model and are estimates)
+.. table:: Sign-off figures (R29; the top's rest on the SRAM's typical-only model and are estimates)
 
-   ==========================================  =======================  =======================
-   figure                                      ``eid_tile``             ``eid_top``
-   ==========================================  =======================  =======================
-   setup slack at SS, both modes               +20.1 ps                 +8.3 ps
-   hold slack at FF, both modes                +11.8 ps                 +6.8 ps
-   port skew against the mean (limit 47.1 ps)  38.2 ps                  34.8 ps
-   ``clk`` mean arrival, SS / TT / FF          251.2 / 183.3 / 145.8 ps 641.5 / 484.9 / 395.8 ps
-   ``pclk`` mean arrival, SS / TT / FF         --                       365.0 / 283.3 / 239.2 ps
-   static IR drop, worst rail                  0.30%                    1.48% (10.4 mV)
-   power at TT, sign-off workload              6.09 mW                  125.9 mW (macros 120.5 mW)
-   leakage at TT                               9.0 uW                   1.59 mW
-   placed standard cells                       22,985                   66,059
-   ==========================================  =======================  =======================
+   ===================================  ========================  ==========================
+   figure                               ``eid_tile``              ``eid_top``
+   ===================================  ========================  ==========================
+   verdict (failed checks)              PASS                      FAIL (clocks)
+   setup slack at SS, both modes        +20.1 ps                  +7.0 ps
+   hold slack at FF, both modes         +11.8 ps                  +8.3 ps
+   port skew against the mean, ``clk``  38.2 ps (limit 47.1 ps)   72.8 ps (limit 47.1 ps)
+   ``clk`` mean arrival, SS / TT / FF   251.2 / 183.3 / 145.8 ps  650.0 / 489.9 / 399.2 ps
+   ``pclk`` mean arrival, SS / TT / FF  --                        216.5 / 156.7 / 123.8 ps
+   static IR drop, worst rail           0.30% (2.1 mV)            1.48% (10.4 mV)
+   power at TT, sign-off workload       6.09 mW                   126.0 mW (macros 120.5 mW)
+   leakage at TT                        9.0 uW                    1.60 mW
+   placed standard cells                22,985                    68,730
+   ===================================  ========================  ==========================
 
 The chip's clock tree should treat each clock pin as a sink with the top's
-mean register arrival of this table, 641.5 ps for ``clk`` and 365.0 ps for
+mean register arrival of this table, 650.0 ps for ``clk`` and 216.5 ps for
 ``pclk`` at SS, which is also the reference of the port budgets.
 
 Open items
@@ -397,13 +401,11 @@ Open items
 
 These items of the README and ``signoff/pending`` change what the chip sees.
 
-* The top is not signed off yet (README, Targets): R22 fails slew at SS on
-  67 pins behind drivers that leakage recovery made slower, and R25
-  stopped before the top's sign-off on a slew miss that its leakage stage
-  could not fix. The detailed clock insertion, supply and port tables
-  above are R15's until they are measured again on a signed-off run.
-* After R25's commit, each pair merge registers its own capture strobe and
-  the units are anchored at their planned places (APB slave at the west
-  end, pair merges under their tile pairs). The pins do not move, but the
-  top's clock arrivals and timing figures will change with the next run.
+* The top is not signed off (README, Targets). R29 fails one sign-off
+  check, clocks: the start registers of ring slices 2 to 5 are clocked
+  72.8 ps after the mean at SS against 47.05 ps, and two tile feed
+  registers see 67.0 ps of clock slew at TT against 60 ps. The clock
+  round after leakage recovery moves those registers to a leaf near the
+  mean and splits the slewed leaf; its figures replace R29's once a run
+  with it signs off. The pins do not move.
 * Scan shift writes the SRAMs (Scan). Reload the tables after any scan test.

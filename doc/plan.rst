@@ -801,6 +801,20 @@ balanced against the register tree by delay buffers at the root of the
 earlier of the two, counting a tile's flops from its clock pin plus the mean
 insertion delay of its SS view.
 
+Sign-off keeps every register on a port path within 5% of the period
+(47.05 ps) of the mean arrival at every corner, and every register clock
+pin under 60 ps of slew at TT. The tree builder does not see either rule,
+and in R29 it left four ring slices' start registers 72.8 ps late and one
+tile feed leaf at 67.0 ps at TT. A clock round at the top, after leakage
+recovery, therefore measures both on the routed database. A port register
+more than 42 ps off the mean moves to the nearest leaf of the same clock
+source, within 60 um, whose registers lie within 32 ps of the mean. A leaf
+with a register clock pin over 52 ps at TT is split, and the half of its
+registers farther from its buffer gets a buffer of the same size at their
+centre, fed from the same net. The paths that change are repaired with
+2 ps margins, only the touched nets are routed again, and the routed
+result is checked against the limits themselves.
+
 Timing budgets
 --------------
 

@@ -16,12 +16,14 @@ TILE_VIEWS = $(call view_files,eid_tile)
 # on extracted wires (eco), or from leakage recovery (leakage), which runs on
 # the routed database or the ECO round's.
 # At the top, a timing round moves the cells of the last setup misses one
-# Vt flavour faster on the ECO round's database (timing).
+# Vt flavour faster on the ECO round's database (timing), and a clock round
+# after recovery brings the port registers to the mean arrival and splits
+# leaves that slew at TT (clocks).
 final_from_eid_tile = leakage
-final_from_eid_top = leakage
+final_from_eid_top = clocks
 leakage_from_eid_tile = route
 leakage_from_eid_top = timing
-stage_out = $(if $(filter eco,$(1)),5_2_eco,$(if $(filter leakage,$(1)),5_3_leakage,$(if $(filter timing,$(1)),5_4_timing,5_route))).odb
+stage_out = $(if $(filter eco,$(1)),5_2_eco,$(if $(filter leakage,$(1)),5_3_leakage,$(if $(filter timing,$(1)),5_4_timing,$(if $(filter clocks,$(1)),5_5_clocks,5_route)))).odb
 final_db = $(call stage_out,$(final_from_$(1)))
 leakage_db = $(call stage_out,$(leakage_from_$(1)))
 
@@ -31,7 +33,7 @@ macro_gds_eid_top = build/eid_tile/6_final.gds
 
 # $(1) target prefix, $(2) level, $(3) extra floorplan inputs, $(4) view stage
 define level_rules
-.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-cts $(1)-groute $(1)-route $(1)-eco $(1)-timing $(1)-leakage $(1)-final $(1)-views
+.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-cts $(1)-groute $(1)-route $(1)-eco $(1)-timing $(1)-leakage $(1)-clocks $(1)-final $(1)-views
 
 $(1)-synth:
 	$$(STAGE) $(2)/synth --inputs 'rtl/*.sv' flow/synth.tcl \
@@ -86,6 +88,13 @@ $(1)-leakage: $(1)-$(leakage_from_$(2))
 	  $(call flow_inputs,$(2)) constraints/$(2).shift.sdc flow/leakage.tcl flow/slew_takeback.tcl \
 	  --outputs build/$(2)/5_3_leakage.odb --log build/$(2)/logs/5_3_leakage.log \
 	  -- env LEVEL=$(2) DATABASE=build/$(2)/$(call leakage_db,$(2)) $$(OPENROAD) flow/leakage.tcl
+
+$(1)-clocks: $(1)-leakage
+	$$(STAGE) $(2)/clocks --inputs build/$(2)/5_3_leakage.odb build/$(2)/$(basename $(call leakage_db,$(2))).spef \
+	  $(call flow_inputs,$(2)) flow/clock_eco.tcl \
+	  --outputs build/$(2)/5_5_clocks.odb --log build/$(2)/logs/5_5_clocks.log \
+	  -- env LEVEL=$(2) DATABASE=build/$(2)/5_3_leakage.odb SPEF=build/$(2)/$(basename $(call leakage_db,$(2))).spef \
+	  $$(OPENROAD) flow/clock_eco.tcl
 
 $(1)-final: $(1)-$(final_from_$(2))
 	$$(STAGE) $(2)/final --inputs build/$(2)/$(call final_db,$(2)) $(call flow_inputs,$(2)) flow/final.tcl $(macro_gds_$(2)) \
