@@ -115,8 +115,10 @@ if {[info exists ::env(CHECK)]} {
     }
   }
   puts [format "clock eco: worst port register %s at %+.1f ps from the mean (limit %.1f)" $worst_name $worst $port_skew_limit]
+  # The TT session is started without CHECK, which would send it down this
+  # branch again.
   set slew_list $out_dir/5_5_clocks_slew_routed.txt
-  exec env LEVEL=$level CORNER=tt DATABASE=$out_dir/5_5_clocks.odb SPEF=$out_dir/5_5_clocks.spef \
+  exec env -u CHECK LEVEL=$level CORNER=tt DATABASE=$out_dir/5_5_clocks.odb SPEF=$out_dir/5_5_clocks.spef \
     SLEW_LIST=$slew_list SLEW_LIMIT=$clock_slew_limit openroad -no_init -no_splash -exit flow/clock_eco.tcl >@ stdout 2>@ stderr
   set file [open $slew_list]
   set slewed [string trim [read $file]]

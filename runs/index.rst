@@ -302,13 +302,13 @@ view and are estimates.
      - ``r28_top_signoff_past_the_slew_stop.rst``
    * - R29
      - both
-     - ``make signoff`` from a clean checkout of ``553a745`` (anchors, capture registers, 90 um rule on every repair): tile ``SIGNOFF PASS``; top through the timing round, leakage stage under way
-     - tile +20.1; top +5.7 (flow, timing round)
-     - 0 (top, timing round)
-     - tile +11.8; top +1.4 (flow)
+     - ``make signoff`` from a clean checkout of ``553a745`` (anchors, capture registers, 90 um rule on every repair), resumed in the same checkout after the session stopped in the top's leakage stage: tile ``SIGNOFF PASS``; top ``SIGNOFF FAIL`` on clocks alone (port skew 72.8 ps at SS, clock-pin slew 67.0 ps at TT); own checks and hand-off pass
+     - tile +20.1; top +7.0
      - 0
-     - tile clean
-     - 3,806.6 (tile)
+     - tile +11.8; top +8.3
+     - 0
+     - clean
+     - 3,806.6 (tile), 9,377.0 (top)
      - ``r29_clean_make_signoff.rst``
    * - R30
      - top
@@ -320,3 +320,13 @@ view and are estimates.
      - --
      - --
      - ``r30_top_clock_tree_trials.rst``
+   * - R31
+     - top
+     - clock round (``flow/clock_eco.tcl``) on R29's recovered top, then the top's final stage, ``make signoff SIGNOFF_FLAGS=--record`` and ``make handoff`` in R29's tree at ``445b3ef``
+     - R31_SETUP
+     - R31_TNS
+     - R31_HOLD
+     - --
+     - R31_DRC
+     - R31_AREA
+     - ``r31_clock_round.rst``

@@ -157,6 +157,7 @@ in about 28 minutes, at a lower priority beside R29's detailed routing.
 | `make handoff` | the views for chip integration in `build/handoff/`: GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, stand-alone SDCs, Vt shares, leakage and a manifest, each Liberty and SDC read once into OpenSTA |
 | `make top-eco` | the ECO round on the top's routed database |
 | `make tile-leakage`, `top-leakage` | leakage recovery on a level's last routed database |
+| `make top-clocks` | the clock round on the top's recovered database: port registers to the mean arrival, slewed leaves split, touched nets routed, the result checked against sign-off's port-skew and TT clock-slew limits |
 | `make images` | pictures of both final layouts and the top's floorplan, copied by hand to `doc/images` |
 | `make integration-figures RUN=...` | the integration notes' tables from a finished build into `doc/integration_figures.rst` |
 | `env LEVEL=eid_top DATABASE=... SPEF=... openroad -exit flow/derate_report.tcl` | where the worst setup and hold paths' clock paths part, and what the derate costs there (`SPEF=placement` after the clock stage; `TO` or `FROM` as `master:pin`) |
