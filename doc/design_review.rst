@@ -257,10 +257,12 @@ run and passed is kept in the README's list of what is open.
        ``col_start`` sized to that late clock, and tile feed 0's data-gate
        leaf slewed to 67.0 ps at TT at its two far registers (limit 60 ps).
        The top's sign-off failed on these alone.
-     - A clock round after leakage recovery moves each port register more
-       than 42 ps off the mean to the nearest leaf of the same source near
-       the mean, splits each leaf whose registers slew over 52 ps at TT,
-       repairs the paths that change, routes the touched nets, and checks
-       the routed result against sign-off's limits in sessions at SS, FF
-       and TT (specification, Vt and leakage).
-     - R31 on R29's recovered top; the next full run.
+     - The clock stage moves port registers more than 20 ps off the mean to
+       a leaf near it and splits leaves over 45 ps at SS on the placement
+       estimate, before routing. A clock round after recovery does the same
+       on the routed top and routes only what it changed (specification,
+       Clock distribution).
+     - Open. R31: the round after recovery moved five registers and split
+       the leaf on R29's recovered top, but its route stopped on DRT-1231.
+       R32: the clock stage's change to global route on R29's placement.
+       No full run has carried it.

@@ -805,15 +805,22 @@ Sign-off keeps every register on a port path within 5% of the period
 (47.05 ps) of the mean arrival at every corner, and every register clock
 pin under 60 ps of slew at TT. The tree builder does not see either rule,
 and in R29 it left four ring slices' start registers 72.8 ps late and one
-tile feed leaf at 67.0 ps at TT. A clock round at the top, after leakage
-recovery, therefore measures both on the routed database. A port register
-more than 42 ps off the mean moves to the nearest leaf of the same clock
-source, within 60 um, whose registers lie within 32 ps of the mean. A leaf
-with a register clock pin over 52 ps at TT is split, and the half of its
-registers farther from its buffer gets a buffer of the same size at their
-centre, fed from the same net. The paths that change are repaired with
-2 ps margins, only the touched nets are routed again, and the routed
-result is checked against the limits themselves.
+tile feed leaf at 67.0 ps at TT. The clock stage at the top therefore
+mends both before routing, on the placement estimate. A port register
+more than 20 ps off the mean moves to the nearest leaf of the same clock
+source, within 60 um, whose registers lie within 10 ps of the mean; R29's
+start registers read 34 ps later routed than on the estimate, hence the
+tight target. A leaf whose registers slew past 45 ps at SS on the
+estimate is split, and the half of its registers farther from its buffer
+gets a buffer of the same size at their centre, fed from the same net.
+
+After leakage recovery a clock round measures the same on the routed top
+at SS, FF and TT, with a target of 42 ps for port registers and 52 ps of
+slew at TT. It moves and splits as above, repairs the changed paths with
+2 ps margins and routes only the touched nets; with nothing to change it
+routes nothing, since a detailed route of the recovered top can stop on
+an untouched pin (DRT-1231, R31). It stops where a register stays over
+sign-off's limits.
 
 Timing budgets
 --------------
@@ -848,8 +855,9 @@ the cells, counted by our own script. Leakage at TT is recorded before and
 after.
 
 Both levels recover leakage in a stage of their own (``flow/leakage.tcl``)
-between the last routing stage and the final stage: the tile after
-detailed route, the top after the ECO and timing rounds. It times func and
+after the last routing stage: the tile after detailed route, the top after
+the ECO and timing rounds, and before its clock round (Clock
+distribution). It times func and
 shift at SS and FF, and each endpoint keeps the smaller of its slack before
 and 20 ps of setup, and of its hold slack before and zero. It leaves SRAMs,
 tiles and clock drivers alone, and tap, fill and decap cells too: the top's
@@ -860,8 +868,9 @@ nets, then within 20, 60 and 180 um of the path, before it undoes the whole
 round. Last, every driver of a pin over its slew limit at SS moves one
 flavour faster until none is over, because recovery judged slack only, and
 in R22 it left 67 pins over 320 ps behind ten slower drivers. If a pass
-moves no driver and a pin is still over, the stage stops with an error. ``make check-vt`` counts the tile, the top's own cells
-and the whole block (the top with eight tiles).
+moves no driver and a pin is still over, the stage stops with an error.
+``make check-vt`` counts the tile, the top's own cells and the whole block
+(the top with eight tiles).
 
 RTL freeze
 ----------

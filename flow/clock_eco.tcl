@@ -5,97 +5,7 @@ set clock_slew_target 52.0
 set port_skew_limit [expr {0.05 * 941.0}]
 set port_skew_target [expr {$port_skew_limit - 5.0}]
 
-# Arrival of clk at a register clock pin at each loaded corner, in ps,
-# midway between early and late as sign-off takes it.
-proc pin_arrival {iterm} {
-  set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
-  set found {}
-  if {[dict exists $times clk]} {
-    dict for {corner time} [dict get $times clk] {
-      dict set found $corner [expr {$time * 1e12}]
-    }
-  }
-  return $found
-}
-proc clock_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return NULL
-}
-
-proc offset {arrivals means} {
-  set worst 0.0
-  dict for {corner time} $arrivals {
-    if {abs($time - [dict get $means $corner]) > abs($worst)} {
-      set worst [expr {$time - [dict get $means $corner]}]
-    }
-  }
-  return $worst
-}
-
-# Mean arrival of clk at each loaded corner, in ps.
-proc corner_means {} {
-  set means [dict create]
-  lassign [::clock_arrival::measure clk] name pins corner_means
-  dict for {corner time} $corner_means {
-    dict set means $corner [expr {$time * 1e12}]
-  }
-  return $means
-}
-
-# Clock pins of the registers on port paths, by register name: the
-# registers that an input reaches, or that reach an output, through logic
-# alone. The resets have no hold budget and enter synchronizers, and
-# sign-off leaves them out of its port registers too.
-proc port_clock_pins {} {
-  set block [ord::get_db_block]
-  set registers [dict create]
-  foreach bterm [$block getBTerms] {
-    set net [$bterm getNet]
-    if {$net eq "NULL" || [$bterm getName] in {clk pclk scan_en rst_n presetn}} {
-      continue
-    }
-    set forward [expr {[$bterm getIoType] eq "INPUT"}]
-    set queue [list $net]
-    set seen [dict create]
-    while {[llength $queue] > 0} {
-      set net [lindex $queue 0]
-      set queue [lrange $queue 1 end]
-      if {[dict exists $seen [$net getName]]} {
-        continue
-      }
-      dict set seen [$net getName] 1
-      foreach iterm [$net getITerms] {
-        if {$forward == [$iterm isOutputSignal]} {
-          continue
-        }
-        set inst [$iterm getInst]
-        set master [$inst getMaster]
-        if {[$master isBlock]} {
-          continue
-        }
-        if {[$master isSequential]} {
-          set clock [$inst findITerm CLK]
-          if {$clock ne "NULL" && [$clock getNet] ne "NULL" && ![string match ICG* [$master getName]]} {
-            dict set registers [$inst getName] $clock
-          }
-          continue
-        }
-        foreach other [$inst getITerms] {
-          if {$forward == [$other isOutputSignal] && [$other getNet] ne "NULL"
-              && [[$other getNet] getSigType] ni {POWER GROUND CLOCK}} {
-            lappend queue [$other getNet]
-          }
-        }
-      }
-    }
-  }
-  return $registers
-}
+source flow/clock_balance.tcl
 
 # CHECK SESSION
 if {[info exists ::env(CHECK)]} {
@@ -234,90 +144,10 @@ global_route -start_incremental
 # register moves to the nearest leaf of the same clock source whose
 # registers lie near the mean, and the timing repair below pays for its new
 # arrival.
-set means [corner_means]
-set port_clocks [port_clock_pins]
-puts [format "clock eco: mean arrival %s ps, port registers held within %.1f ps" \
-  [join [dict values [dict map {corner time} $means {format %.1f $time}]] " / "] $port_skew_target]
-
-# Leaves: the nets that feed register clock pins, with their source and the
-# median arrival of their registers.
-set leaves [dict create]
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  set iterm [$inst findITerm CLK]
-  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || ![$master isSequential]
-      || [string match ICG* [$master getName]] || [$master isBlock]} {
-    continue
-  }
-  dict lappend leaves [[$iterm getNet] getName] $iterm
-}
-
-set leaf_facts [dict create]
-proc leaf_facts {leaf} {
-  global leaf_facts leaves means block
-  if {![dict exists $leaf_facts $leaf]} {
-    set net [$block findNet $leaf]
-    set driver [clock_driver $net]
-    set sinks [dict get $leaves $leaf]
-    set offsets [lsort -real [lmap sink $sinks { offset [pin_arrival $sink] $means }]]
-    set location {0 0}
-    if {$driver ne "NULL"} {
-      set location [[$driver getInst] getLocation]
-    }
-    dict set leaf_facts $leaf [list [clock_source $net] $driver [llength $sinks] \
-      [lindex $offsets [expr {[llength $offsets] / 2}]] {*}$location]
-  }
-  return [dict get $leaf_facts $leaf]
-}
-set sources [dict create]
-dict for {leaf sinks} $leaves {
-  dict lappend sources [clock_source [$block findNet $leaf]] $leaf
-}
-
-set moved 0
-dict for {name iterm} $port_clocks {
-  if {![dict exists $means ss] || [dict size [pin_arrival $iterm]] == 0} {
-    continue
-  }
-  set off [offset [pin_arrival $iterm] $means]
-  if {abs($off) <= $port_skew_target} {
-    continue
-  }
-  set net [$iterm getNet]
-  set source [clock_source $net]
-  lassign [[$iterm getInst] getLocation] x y
-  set best ""
-  set distance 1e18
-  foreach leaf [dict get $sources $source] {
-    lassign [leaf_facts $leaf] leaf_source driver count leaf_off leaf_x leaf_y
-    if {$leaf eq [$net getName] || $driver eq "NULL" || $count >= 24} {
-      continue
-    }
-    set span [expr {(abs($leaf_x - $x) + abs($leaf_y - $y)) / double($dbu)}]
-    if {$span >= $distance || $span > 60.0 || abs($leaf_off) > $port_skew_target - 10.0} {
-      continue
-    }
-    set distance $span
-    set best [$block findNet $leaf]
-  }
-  if {$best eq "" && abs($off) > $port_skew_limit} {
-    error [format "clock eco: no leaf near the mean within 60 um for %s (%.1f ps off)" $name $off]
-  } elseif {$best eq ""} {
-    puts [format "clock eco: %s %.1f ps off the mean, within the limit, and no leaf nearer the mean within 60 um" \
-      $name $off]
-    continue
-  }
-  $iterm disconnect
-  $iterm connect $best
-  incr moved
-  puts [format "clock eco: %s %.1f ps off the mean, moved from %s to %s (%.1f um)" $name $off \
-    [$net getName] [$best getName] $distance]
-}
+set moved [move_port_registers $port_skew_target $port_skew_limit]
 
 # SPLIT LEAVES
-# A leaf whose far registers slew past the target at TT is split: the half
-# of its registers farther from its buffer get a buffer of the same master
-# at their centre, fed from the same net.
+# A leaf whose far registers slew past the target at TT is split.
 set slew_list $out_dir/5_5_clocks_slew.txt
 write_db $out_dir/5_5_clocks_check.odb
 exec env LEVEL=$level CORNER=tt DATABASE=$out_dir/5_5_clocks_check.odb SPEF=$::env(SPEF) \
@@ -338,40 +168,7 @@ foreach line $slewed {
 }
 set index 0
 foreach name [dict keys $split_nets] {
-  set net [$block findNet $name]
-  set driver [clock_driver $net]
-  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
-    error "clock eco: the slewed leaf $name has no buffer driving it"
-  }
-  lassign [[$driver getInst] getLocation] driver_x driver_y
-  set sinks {}
-  foreach iterm [$net getITerms] {
-    if {$iterm ne $driver} {
-      lassign [[$iterm getInst] getLocation] x y
-      lappend sinks [list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $iterm $x $y]
-    }
-  }
-  set sinks [lsort -real -index 0 $sinks]
-  set far [lrange $sinks [expr {[llength $sinks] / 2}] end]
-  set sum_x 0
-  set sum_y 0
-  foreach sink $far {
-    incr sum_x [lindex $sink 2]
-    incr sum_y [lindex $sink 3]
-  }
-  set buffer [odb::dbInst_create $block [[$driver getInst] getMaster] clock_split_$index]
-  $buffer setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
-  $buffer setPlacementStatus PLACED
-  set split_net [odb::dbNet_create $block clknet_split_$index]
-  $split_net setSigType CLOCK
-  [$buffer findITerm A] connect [[[$driver getInst] findITerm A] getNet]
-  [$buffer findITerm Y] connect $split_net
-  foreach sink $far {
-    set iterm [lindex $sink 1]
-    $iterm disconnect
-    $iterm connect $split_net
-  }
-  puts "clock eco: $name split, [llength $far] of [llength $sinks] registers on clock_split_$index"
+  split_leaf $name clock_split_$index
   incr index
 }
 global_connect
@@ -436,6 +233,16 @@ foreach name [dict keys $touched] {
 }
 puts "clock eco: $moved registers moved, $changed_cells cells new, resized or moved, [dict size $touched] nets touched, $destroyed wires removed"
 global_route -end_incremental -congestion_report_file $report_dir/5_5_clocks_congestion.rpt
+
+# With nothing touched the database goes on unrouted again, since a
+# detailed route of a routed top can stop on an untouched pin (DRT-1231,
+# R31).
+if {[dict size $touched] == 0} {
+  write_db $out_dir/5_5_clocks.odb
+  file copy -force $::env(SPEF) $out_dir/5_5_clocks.spef
+  exec env LEVEL=$level CHECK=1 openroad -no_init -no_splash -exit flow/clock_eco.tcl >@ stdout 2>@ stderr
+  exit
+}
 write_db $out_dir/5_5_clocks_placed.odb
 
 # DETAILED ROUTE

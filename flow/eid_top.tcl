@@ -76,6 +76,14 @@ set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set hold_margin 5
 
+# On R29's top the worst port register read 34 ps later routed than on the
+# tree's placement estimate (42.6 against 77.0 ps), so the tree holds port
+# registers to 20 ps of the mean against sign-off's 47.05 ps. Leaves whose
+# registers slew past the estimate's limit below are split; R29's worst
+# leaf reached 67.0 ps at TT routed against sign-off's 60 ps.
+set port_skew_target_cts 20.0
+set clock_leaf_slew_cts 45.0
+
 # The net that a leaf comes from through tree buffers only.
 proc clock_source {net} {
   while {1} {

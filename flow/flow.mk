@@ -57,7 +57,7 @@ $(1)-place: $(1)-floorplan
 	  -- env LEVEL=$(2) $$(OPENROAD) flow/place.tcl
 
 $(1)-cts: $(1)-place
-	$$(STAGE) $(2)/cts --inputs build/$(2)/3_place.odb $(call flow_inputs,$(2)) flow/cts.tcl flow/tile_clock_tree.tcl \
+	$$(STAGE) $(2)/cts --inputs build/$(2)/3_place.odb $(call flow_inputs,$(2)) flow/cts.tcl flow/tile_clock_tree.tcl flow/clock_balance.tcl \
 	  --outputs build/$(2)/4_cts.odb --log build/$(2)/logs/4_cts.log \
 	  -- env LEVEL=$(2) $$(OPENROAD) flow/cts.tcl
 
@@ -91,7 +91,7 @@ $(1)-leakage: $(1)-$(leakage_from_$(2))
 
 $(1)-clocks: $(1)-leakage
 	$$(STAGE) $(2)/clocks --inputs build/$(2)/5_3_leakage.odb build/$(2)/$(basename $(call leakage_db,$(2))).spef \
-	  $(call flow_inputs,$(2)) flow/clock_eco.tcl \
+	  $(call flow_inputs,$(2)) flow/clock_eco.tcl flow/clock_balance.tcl \
 	  --outputs build/$(2)/5_5_clocks.odb --log build/$(2)/logs/5_5_clocks.log \
 	  -- env LEVEL=$(2) DATABASE=build/$(2)/5_3_leakage.odb SPEF=build/$(2)/$(basename $(call leakage_db,$(2))).spef \
 	  $$(OPENROAD) flow/clock_eco.tcl

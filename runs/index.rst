@@ -322,11 +322,21 @@ view and are estimates.
      - ``r30_top_clock_tree_trials.rst``
    * - R31
      - top
-     - clock round (``flow/clock_eco.tcl``) on R29's recovered top, then the top's final stage, ``make signoff SIGNOFF_FLAGS=--record`` and ``make handoff`` in R29's tree at ``445b3ef``
-     - R31_SETUP
-     - R31_TNS
-     - R31_HOLD
+     - clock round (``flow/clock_eco.tcl``) on R29's recovered top in R29's tree at ``1d90120``: five start registers moved and one leaf split, repaired to +7.0 / +3.0 ps (flow); its incremental route stopped on DRT-1231 at an untouched pin, and the full route that followed was stopped
+     - +7.0 (flow, before routing)
+     - 0
+     - +3.0 (flow, before routing)
      - --
-     - R31_DRC
-     - R31_AREA
+     - --
+     - 9,377.3
      - ``r31_clock_round.rst``
+   * - R32
+     - top
+     - clock stage on R29's placement with port registers moved to the mean and long leaves split before routing, to global route
+     - R32_SETUP
+     - R32_TNS
+     - R32_HOLD
+     - R32_OVERFLOW
+     - --
+     - R32_AREA
+     - ``r32_port_registers_at_the_tree.rst``

@@ -1,0 +1,222 @@
+# Arrival of clk at a register clock pin at each loaded corner, in ps,
+# midway between early and late as sign-off takes it.
+proc pin_arrival {iterm} {
+  set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+  set found {}
+  if {[dict exists $times clk]} {
+    dict for {corner time} [dict get $times clk] {
+      dict set found $corner [expr {$time * 1e12}]
+    }
+  }
+  return $found
+}
+proc clock_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc offset {arrivals means} {
+  set worst 0.0
+  dict for {corner time} $arrivals {
+    if {abs($time - [dict get $means $corner]) > abs($worst)} {
+      set worst [expr {$time - [dict get $means $corner]}]
+    }
+  }
+  return $worst
+}
+
+# Mean arrival of clk at each loaded corner, in ps.
+proc corner_means {} {
+  set means [dict create]
+  lassign [::clock_arrival::measure clk] name pins corner_means
+  dict for {corner time} $corner_means {
+    dict set means $corner [expr {$time * 1e12}]
+  }
+  return $means
+}
+
+# Clock pins of the registers on port paths, by register name: the
+# registers that an input reaches, or that reach an output, through logic
+# alone. The resets have no hold budget and enter synchronizers, and
+# sign-off leaves them out of its port registers too.
+proc port_clock_pins {} {
+  set block [ord::get_db_block]
+  set registers [dict create]
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getName] in {clk pclk scan_en rst_n presetn}} {
+      continue
+    }
+    set forward [expr {[$bterm getIoType] eq "INPUT"}]
+    set queue [list $net]
+    set seen [dict create]
+    while {[llength $queue] > 0} {
+      set net [lindex $queue 0]
+      set queue [lrange $queue 1 end]
+      if {[dict exists $seen [$net getName]]} {
+        continue
+      }
+      dict set seen [$net getName] 1
+      foreach iterm [$net getITerms] {
+        if {$forward == [$iterm isOutputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$master isBlock]} {
+          continue
+        }
+        if {[$master isSequential]} {
+          set clock [$inst findITerm CLK]
+          if {$clock ne "NULL" && [$clock getNet] ne "NULL" && ![string match ICG* [$master getName]]} {
+            dict set registers [$inst getName] $clock
+          }
+          continue
+        }
+        foreach other [$inst getITerms] {
+          if {$forward == [$other isOutputSignal] && [$other getNet] ne "NULL"
+              && [[$other getNet] getSigType] ni {POWER GROUND CLOCK}} {
+            lappend queue [$other getNet]
+          }
+        }
+      }
+    }
+  }
+  return $registers
+}
+
+# Register leaves: the nets that feed register clock pins, by name.
+proc register_leaves {} {
+  set leaves [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    set iterm [$inst findITerm CLK]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || ![$master isSequential]
+        || [string match ICG* [$master getName]] || [$master isBlock]} {
+      continue
+    }
+    dict lappend leaves [[$iterm getNet] getName] $iterm
+  }
+  return $leaves
+}
+
+# Each port register further than target ps from the mean at a loaded
+# corner moves to the nearest leaf of the same clock source, within 60 um,
+# whose registers lie within target - 10 ps of it. One that is over limit
+# with no such leaf stops the stage, one under it stays. Returns the number
+# moved.
+proc move_port_registers {target limit} {
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set means [corner_means]
+  puts [format "clock balance: mean arrival %s ps, port registers held within %.1f ps" \
+    [join [dict values [dict map {corner time} $means {format %.1f $time}]] " / "] $target]
+  set leaves [register_leaves]
+  set sources [dict create]
+  dict for {leaf sinks} $leaves {
+    dict lappend sources [clock_source [$block findNet $leaf]] $leaf
+  }
+  set facts [dict create]
+  set moved 0
+  set kept 0
+  set worst_kept 0.0
+  dict for {name iterm} [port_clock_pins] {
+    set arrivals [pin_arrival $iterm]
+    if {[dict size $arrivals] == 0} {
+      continue
+    }
+    set off [offset $arrivals $means]
+    if {abs($off) <= $target} {
+      continue
+    }
+    set net [$iterm getNet]
+    lassign [[$iterm getInst] getLocation] x y
+    set best ""
+    set distance 60.0
+    foreach leaf [dict get $sources [clock_source $net]] {
+      if {$leaf eq [$net getName]} {
+        continue
+      }
+      if {![dict exists $facts $leaf]} {
+        set driver [clock_driver [$block findNet $leaf]]
+        set sinks [dict get $leaves $leaf]
+        set offsets [lsort -real [lmap sink $sinks { offset [pin_arrival $sink] $means }]]
+        set location {0 0}
+        if {$driver ne "NULL"} {
+          set location [[$driver getInst] getLocation]
+        }
+        dict set facts $leaf [list $driver [llength $sinks] \
+          [lindex $offsets [expr {[llength $offsets] / 2}]] {*}$location]
+      }
+      lassign [dict get $facts $leaf] driver count leaf_off leaf_x leaf_y
+      set span [expr {(abs($leaf_x - $x) + abs($leaf_y - $y)) / double($dbu)}]
+      if {$driver eq "NULL" || $count >= 24 || $span >= $distance || abs($leaf_off) > $target - 10.0} {
+        continue
+      }
+      set distance $span
+      set best [$block findNet $leaf]
+    }
+    if {$best eq "" && abs($off) > $limit} {
+      error [format "clock balance: no leaf near the mean within 60 um for %s (%.1f ps off)" $name $off]
+    } elseif {$best eq ""} {
+      incr kept
+      set worst_kept [expr {max($worst_kept, abs($off))}]
+      continue
+    }
+    $iterm disconnect
+    $iterm connect $best
+    incr moved
+    puts [format "clock balance: %s %.1f ps off the mean, moved from %s to %s (%.1f um)" $name $off \
+      [$net getName] [$best getName] $distance]
+  }
+  if {$kept > 0} {
+    puts [format "clock balance: %d port registers over the target with no leaf nearer the mean within 60 um, at most %.1f ps off" \
+      $kept $worst_kept]
+  }
+  return $moved
+}
+
+# The half of a leaf's registers farther from its buffer get a buffer of
+# the same master at their centre, fed from the same net.
+proc split_leaf {name buffer_name} {
+  set block [ord::get_db_block]
+  set net [$block findNet $name]
+  set driver [clock_driver $net]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    error "clock balance: the leaf $name has no buffer driving it"
+  }
+  lassign [[$driver getInst] getLocation] driver_x driver_y
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {$iterm ne $driver} {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend sinks [list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $iterm $x $y]
+    }
+  }
+  set sinks [lsort -real -index 0 $sinks]
+  set far [lrange $sinks [expr {[llength $sinks] / 2}] end]
+  set sum_x 0
+  set sum_y 0
+  foreach sink $far {
+    incr sum_x [lindex $sink 2]
+    incr sum_y [lindex $sink 3]
+  }
+  set buffer [odb::dbInst_create $block [[$driver getInst] getMaster] $buffer_name]
+  $buffer setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
+  $buffer setPlacementStatus PLACED
+  set split_net [odb::dbNet_create $block ${buffer_name}_clk]
+  $split_net setSigType CLOCK
+  [$buffer findITerm A] connect [[[$driver getInst] findITerm A] getNet]
+  [$buffer findITerm Y] connect $split_net
+  foreach sink $far {
+    set iterm [lindex $sink 1]
+    $iterm disconnect
+    $iterm connect $split_net
+  }
+  puts "clock balance: $name split, [llength $far] of [llength $sinks] registers on $buffer_name"
+}

@@ -36,9 +36,11 @@ typical-only SRAM model are estimates. The design is signed off only by a
 with 28 checks passed and one failed, clocks (port skew 72.8 ps against
 47.05 ps at SS on the start registers of four ring slices, and clock-pin
 slew 67.0 ps against 60 ps at TT on two tile feed registers). No release
-has been made.**
-R31 runs the top on from R29's recovered database with a clock round that
-answers both misses (Status).
+has been made.** A clock round on R29's recovered top (R31) moved those
+registers and split that leaf, but its route stopped on an untouched pin
+(DRT-1231) before the top's sign-off. The clock stage now mends both
+before routing; R32 judged it at global route on R29's placement, and no
+full run has carried it yet.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -112,10 +114,14 @@ Open:
   (72.8 ps against 47.05 ps at SS, the start registers of ring slices 2 to
   5 on one late leaf) and on clock-pin slew at TT (67.0 ps against 60 ps,
   two registers at the far end of tile feed 0's data-gate leaf). The flow
-  had measured neither.A clock round after leakage recovery
-  (`flow/clock_eco.tcl`, review row R21) now moves such port registers to a
-  leaf near the mean and splits such leaves; R31 runs it, the top's final
-  stage and sign-off on R29's tree.
+  had measured neither. The clock stage now moves port registers more than
+  20 ps off the mean to a leaf near it and splits leaves that slew past
+  45 ps at SS on the placement estimate (`flow/clock_balance.tcl`, review
+  row R21), and a clock round after recovery (`flow/clock_eco.tcl`) does
+  the same on the routed top, routing only if it changed something. On
+  R29's recovered top that round's incremental route stopped on DRT-1231
+  (R31); the clock stage's change was judged at global route on R29's
+  placement (R32). No full run has carried either.
 - The ECO round's incremental route stops on a kept pin without an access
   point (DRT-1231), and every signal net is then routed again (R19 to R22,
   R25, R29); the timing round by Vt flavour takes back what that costs.
@@ -143,8 +149,8 @@ Tools: the `signoff` command (the project's sign-off), Yosys with
 `read_slang`, OpenROAD, OpenSTA, Verilator, Icarus Verilog, Python 3 and GNU
 make, with the ASAP7 platform under `$FLOW_HOME`. Results go to `build/`.
 The test command, which CI runs, is `make ci`. On a clean clone of commit
-`e56fcfd` with an empty home folder it closed with `ci: 13 passed, 0 failed`
-in about 28 minutes, at a lower priority beside R29's detailed routing.
+`1d90120` with an empty home folder it closed with `ci: 13 passed, 0 failed`
+in about 29 minutes, at a lower priority beside R31's clock round.
 
 | command | what it does |
 |---|---|
@@ -157,7 +163,7 @@ in about 28 minutes, at a lower priority beside R29's detailed routing.
 | `make handoff` | the views for chip integration in `build/handoff/`: GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, stand-alone SDCs, Vt shares, leakage and a manifest, each Liberty and SDC read once into OpenSTA |
 | `make top-eco` | the ECO round on the top's routed database |
 | `make tile-leakage`, `top-leakage` | leakage recovery on a level's last routed database |
-| `make top-clocks` | the clock round on the top's recovered database: port registers to the mean arrival, slewed leaves split, touched nets routed, the result checked against sign-off's port-skew and TT clock-slew limits |
+| `make top-clocks` | the clock round on the top's recovered database: port registers to the mean arrival and slewed leaves split, touched nets routed if any, the result measured against the port-skew and TT clock-slew limits |
 | `make images` | pictures of both final layouts and the top's floorplan, copied by hand to `doc/images` |
 | `make integration-figures RUN=...` | the integration notes' tables from a finished build into `doc/integration_figures.rst` |
 | `env LEVEL=eid_top DATABASE=... SPEF=... openroad -exit flow/derate_report.tcl` | where the worst setup and hold paths' clock paths part, and what the derate costs there (`SPEF=placement` after the clock stage; `TO` or `FROM` as `master:pin`) |
