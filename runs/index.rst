@@ -332,11 +332,11 @@ view and are estimates.
      - ``r31_clock_round.rst``
    * - R32
      - top
-     - clock stage on R29's placement with port registers moved to the mean and long leaves split before routing, to global route
-     - R32_SETUP
-     - R32_TNS
-     - R32_HOLD
-     - R32_OVERFLOW
+     - clock stage on R29's placement with port registers moved to the mean and long leaves split before routing, to global route: rings 2 to 5 cured, but their destination leaf for rings 6 to 11 reads +43.8 ps at global route (limit 47.05); the balancing belongs at global route
+     - -12.9 at global route (R29: -6.0)
+     - -21.5
+     - +0.3
+     - 0
      - --
-     - R32_AREA
+     - 9,186.1 at global route
      - ``r32_port_registers_at_the_tree.rst``

@@ -39,7 +39,10 @@ slew 67.0 ps against 60 ps at TT on two tile feed registers). No release
 has been made.** A clock round on R29's recovered top (R31) moved those
 registers and split that leaf, but its route stopped on an untouched pin
 (DRT-1231) before the top's sign-off. The clock stage now mends both
-before routing; R32 judged it at global route on R29's placement, and no
+before routing; judged at global route on R29's placement (R32), it
+cured the four late registers, but the leaf it gave six others reads
++43.8 ps there, so the balancing is to move to the global route stage,
+whose estimate read R29's late leaf within 1 ps of its routed value. No
 full run has carried it yet.
 
 | target | limit | measured | run |
@@ -120,8 +123,11 @@ Open:
   row R21), and a clock round after recovery (`flow/clock_eco.tcl`) does
   the same on the routed top, routing only if it changed something. On
   R29's recovered top that round's incremental route stopped on DRT-1231
-  (R31); the clock stage's change was judged at global route on R29's
-  placement (R32). No full run has carried either.
+  (R31). The clock stage's change, judged at global route on R29's
+  placement, cured the four registers but left six others at +43.8 ps on
+  the global-route estimate and setup at -12.9 ps against R29's -6.0 ps
+  (R32); the next step is to balance at the global route stage. No full
+  run has carried either.
 - The ECO round's incremental route stops on a kept pin without an access
   point (DRT-1231), and every signal net is then routed again (R19 to R22,
   R25, R29); the timing round by Vt flavour takes back what that costs.
@@ -149,8 +155,8 @@ Tools: the `signoff` command (the project's sign-off), Yosys with
 `read_slang`, OpenROAD, OpenSTA, Verilator, Icarus Verilog, Python 3 and GNU
 make, with the ASAP7 platform under `$FLOW_HOME`. Results go to `build/`.
 The test command, which CI runs, is `make ci`. On a clean clone of commit
-`1d90120` with an empty home folder it closed with `ci: 13 passed, 0 failed`
-in about 29 minutes, at a lower priority beside R31's clock round.
+`453c307` with an empty home folder it closed with `ci: 13 passed, 0 failed`
+in about 26 minutes, at a lower priority beside R32's trial.
 
 | command | what it does |
 |---|---|
