@@ -87,5 +87,15 @@ procedures, and judges it there. The setup cost at global route (-12.9
 against -6.0 ps) is within what the later stages took back in R25 and
 R29, but was not traced here.
 
+A first try at that, by hand in the same scratch tree on R32's clock
+database (not committed), measured on the global-route estimate and moved
+rings 6 to 11's start registers and ring 0's lookup register (41.6 to
+44.5 ps off the mean) to another leaf, with 452 port registers between
+25 and 33.4 ps left for want of a nearer leaf. The stage then stopped when
+it estimated the parasitics again after the moves, with and without an
+incremental global route around them::
+
+  [ERROR EST-0104] inconsistent parasitics state
+
 Not done: no detailed route, ECO round or sign-off ran on this trial, and
 the TT clock slew of the split leaves was not measured.
