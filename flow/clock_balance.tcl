@@ -220,3 +220,62 @@ proc split_leaf {name buffer_name} {
   }
   puts "clock balance: $name split, [llength $far] of [llength $sinks] registers on $buffer_name"
 }
+
+# Every leaf with a register clock pin slewing past limit ps at a loaded
+# corner, on the parasitics in use, is split. Returns the number split.
+proc split_slewed_leaves {limit prefix} {
+  set leaf_slews [dict create]
+  foreach pin [all_registers -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    set slew [get_property $pin slew_max]
+    set leaf [[$iterm getNet] getName]
+    if {![dict exists $leaf_slews $leaf] || $slew > [dict get $leaf_slews $leaf]} {
+      dict set leaf_slews $leaf $slew
+    }
+  }
+  set index 0
+  set split 0
+  foreach {leaf slew} [lsort -stride 2 -index 1 -real -decreasing $leaf_slews] {
+    if {$index < 5} {
+      puts [format "clock balance: leaf %s slews %.1f ps" $leaf $slew]
+    }
+    incr index
+    if {$slew > $limit} {
+      split_leaf $leaf ${prefix}_$split
+      incr split
+    }
+  }
+  return $split
+}
+
+# The port registers furthest from the mean and the register clock pins
+# with the most slew, on the parasitics in use, to stdout and to file.
+proc report_port_registers {file} {
+  set means [corner_means]
+  set rows {}
+  dict for {name iterm} [port_clock_pins] {
+    set arrivals [pin_arrival $iterm]
+    if {[dict size $arrivals] > 0} {
+      lappend rows [list [offset $arrivals $means] $name]
+    }
+  }
+  set rows [lsort -real -index 0 $rows]
+  set lines [list [format "port registers: %d, mean arrival %s ps" [llength $rows] \
+    [join [dict values [dict map {corner time} $means {format %.1f $time}]] " / "]]]
+  foreach row [concat [lrange $rows 0 2] [lrange $rows end-4 end]] {
+    lappend lines [format "  port register %+.1f ps from the mean: %s" {*}$row]
+  }
+  set slews {}
+  foreach pin [all_registers -clock_pins] {
+    lappend slews [list [get_property $pin slew_max] [get_full_name $pin]]
+  }
+  foreach row [lrange [lsort -real -decreasing -index 0 $slews] 0 4] {
+    lappend lines [format "  clock-pin slew %.1f ps (worst loaded corner): %s" {*}$row]
+  }
+  set handle [open $file a]
+  foreach line $lines {
+    puts $line
+    puts $handle $line
+  }
+  close $handle
+}

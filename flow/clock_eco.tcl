@@ -168,7 +168,7 @@ foreach line $slewed {
 }
 set index 0
 foreach name [dict keys $split_nets] {
-  split_leaf $name clock_split_$index
+  split_leaf $name clock_round_split_$index
   incr index
 }
 global_connect

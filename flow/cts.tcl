@@ -54,25 +54,7 @@ if {[info exists port_skew_target_cts]} {
   source flow/clock_balance.tcl
   estimate_parasitics -placement
   move_port_registers $port_skew_target_cts 1e9
-  set leaf_slews [dict create]
-  foreach pin [all_registers -clock_pins] {
-    set iterm [sta::sta_to_db_pin $pin]
-    set slew [get_property $pin slew_max]
-    set leaf [[$iterm getNet] getName]
-    if {![dict exists $leaf_slews $leaf] || $slew > [dict get $leaf_slews $leaf]} {
-      dict set leaf_slews $leaf $slew
-    }
-  }
-  set index 0
-  foreach {leaf slew} [lsort -stride 2 -index 1 -real -decreasing $leaf_slews] {
-    if {$index < 5} {
-      puts [format "clock balance: leaf %s slews %.1f ps at SS (estimate)" $leaf $slew]
-    }
-    if {$slew > $clock_leaf_slew_cts} {
-      split_leaf $leaf clock_split_$index
-    }
-    incr index
-  }
+  split_slewed_leaves $clock_leaf_slew_cts clock_split
   estimate_parasitics -placement
 }
 detailed_placement

@@ -235,11 +235,16 @@ write_db $out_dir/5_2_eco_placed.odb
 # an access point (DRT-1231). On R15's top it did so in the first pass, and a
 # second route in the same session kept the stopped pass's state and ended
 # with 4,045 shorts. Clearing 3 um around the stopped pin only moved the stop
-# to another pin (R19). A stop, or violations left after 20 passes, send
-# every signal net to be routed again in a new session, as the stage did
-# before.
+# to another pin (R19). The route of the touched nets alone stopped so in
+# every run of the top from R19 to R29, 40 minutes in (R29: scan-in pins
+# of two kept flops, in the third pass), before the route of every signal
+# net that then served. The level's eco_route_modes names the routes tried,
+# in order; a stop, or violations left, send the stage to the next.
+if {![info exists eco_route_modes]} {
+  set eco_route_modes {incremental full}
+}
 set routed 0
-foreach mode {incremental full} {
+foreach mode $eco_route_modes {
   puts "eco: detailed route, $mode"
   set status [catch {exec env LEVEL=$level ROUTE_MODE=$mode \
     openroad -no_init -no_splash -exit flow/eco.tcl >@ stdout 2>@ stderr}]

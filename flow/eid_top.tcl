@@ -76,6 +76,11 @@ set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set hold_margin 5
 
+# The ECO round routes every signal net again from the start: the route of
+# the touched nets alone stopped on DRT-1231 in every run from R19 to R29
+# (see flow/eco.tcl).
+set eco_route_modes {full}
+
 # On R29's top the worst port register read 34 ps later routed than on the
 # tree's placement estimate (42.6 against 77.0 ps), so the tree holds port
 # registers to 20 ps of the mean against sign-off's 47.05 ps. Leaves whose
@@ -83,6 +88,13 @@ set hold_margin 5
 # leaf reached 67.0 ps at TT routed against sign-off's 60 ps.
 set port_skew_target_cts 20.0
 set clock_leaf_slew_cts 45.0
+# The global route stage takes the balance again on its own estimate, which
+# read R29's late port registers within 1 ps of their routed arrival and
+# its worst register clock pin at 84.0 ps at SS, where the routed top read
+# 71.4 ps at TT: port registers are held to 25 ps of the mean there, and
+# leaves are split past 60 ps at SS.
+set port_skew_target_grt 25.0
+set clock_leaf_slew_grt 60.0
 
 # The net that a leaf comes from through tree buffers only.
 proc clock_source {net} {

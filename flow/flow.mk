@@ -62,7 +62,7 @@ $(1)-cts: $(1)-place
 	  -- env LEVEL=$(2) $$(OPENROAD) flow/cts.tcl
 
 $(1)-groute: $(1)-cts
-	$$(STAGE) $(2)/groute --inputs build/$(2)/4_cts.odb $(call flow_inputs,$(2)) flow/groute.tcl \
+	$$(STAGE) $(2)/groute --inputs build/$(2)/4_cts.odb $(call flow_inputs,$(2)) flow/groute.tcl flow/clock_balance.tcl \
 	  --outputs build/$(2)/5_1_grt.odb --log build/$(2)/logs/5_1_grt.log \
 	  -- env LEVEL=$(2) $$(OPENROAD) flow/groute.tcl
 
