@@ -108,9 +108,11 @@ proc register_leaves {} {
 # Each port register further than target ps from the mean at a loaded
 # corner moves to the nearest leaf of the same clock source, within 60 um,
 # whose registers lie within target - 10 ps of it. One that is over limit
-# with no such leaf stops the stage, one under it stays. Returns the number
-# moved.
-proc move_port_registers {target limit} {
+# with no such leaf stops the stage, one under it stays. With a prefix, the
+# register goes instead to a copy of that leaf's buffer beside it, fed from
+# the same net (one copy for each leaf, named prefix_N), so that the leaf's
+# own registers keep their load and slew. Returns the number moved.
+proc move_port_registers {target limit {prefix ""}} {
   set block [ord::get_db_block]
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   set means [corner_means]
@@ -122,6 +124,7 @@ proc move_port_registers {target limit} {
     dict lappend sources [clock_source [$block findNet $leaf]] $leaf
   }
   set facts [dict create]
+  set copies [dict create]
   set moved 0
   set kept 0
   set worst_kept 0.0
@@ -168,11 +171,18 @@ proc move_port_registers {target limit} {
       set worst_kept [expr {max($worst_kept, abs($off))}]
       continue
     }
+    set target_net $best
+    if {$prefix ne ""} {
+      if {![dict exists $copies [$best getName]]} {
+        dict set copies [$best getName] [copy_leaf_buffer $best ${prefix}_[dict size $copies]]
+      }
+      set target_net [dict get $copies [$best getName]]
+    }
     $iterm disconnect
-    $iterm connect $best
+    $iterm connect $target_net
     incr moved
-    puts [format "clock balance: %s %.1f ps off the mean, moved from %s to %s (%.1f um)" $name $off \
-      [$net getName] [$best getName] $distance]
+    puts [format "clock balance: %s %.1f ps off the mean, moved from %s to %s (leaf %s, %.1f um)" $name $off \
+      [$net getName] [$target_net getName] [$best getName] $distance]
   }
   if {$kept > 0} {
     puts [format "clock balance: %d port registers over the target with no leaf nearer the mean within 60 um, at most %.1f ps off" \
@@ -181,9 +191,27 @@ proc move_port_registers {target limit} {
   return $moved
 }
 
+# A buffer of the leaf's driver's master beside that driver, fed from the
+# same net, driving a new clock net, which is returned.
+proc copy_leaf_buffer {leaf name} {
+  set block [ord::get_db_block]
+  set driver [clock_driver $leaf]
+  set inst [$driver getInst]
+  set buffer [odb::dbInst_create $block [$inst getMaster] $name]
+  $buffer setLocation {*}[$inst getLocation]
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block ${name}_clk]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [[$inst findITerm A] getNet]
+  [$buffer findITerm Y] connect $net
+  return $net
+}
+
 # The half of a leaf's registers farther from its buffer get a buffer of
-# the same master at their centre, fed from the same net.
-proc split_leaf {name buffer_name} {
+# the same master, fed from the same net: at their centre, or with at set
+# to driver, beside the leaf's buffer, which keeps the feeding net's wire
+# and so the arrival of the other leaves on it.
+proc split_leaf {name buffer_name {at centre}} {
   set block [ord::get_db_block]
   set net [$block findNet $name]
   set driver [clock_driver $net]
@@ -207,7 +235,11 @@ proc split_leaf {name buffer_name} {
     incr sum_y [lindex $sink 3]
   }
   set buffer [odb::dbInst_create $block [[$driver getInst] getMaster] $buffer_name]
-  $buffer setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
+  if {$at eq "driver"} {
+    $buffer setLocation $driver_x $driver_y
+  } else {
+    $buffer setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
+  }
   $buffer setPlacementStatus PLACED
   set split_net [odb::dbNet_create $block ${buffer_name}_clk]
   $split_net setSigType CLOCK
@@ -278,4 +310,47 @@ proc report_port_registers {file} {
     puts $handle $line
   }
   close $handle
+}
+
+# Every leaf with a register clock pin slewing past limit ps at a loaded
+# corner gets the next larger buffer of the level's clock buffers, or, at
+# the largest, is split beside its buffer (prefix_N). Returns the number of
+# leaves changed.
+proc fix_slewed_leaves {limit prefix} {
+  set block [ord::get_db_block]
+  set leaf_slews [dict create]
+  foreach pin [all_registers -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    set slew [get_property $pin slew_max]
+    set leaf [[$iterm getNet] getName]
+    if {![dict exists $leaf_slews $leaf] || $slew > [dict get $leaf_slews $leaf]} {
+      dict set leaf_slews $leaf $slew
+    }
+  }
+  set changed 0
+  foreach {leaf slew} [lsort -stride 2 -index 1 -real -decreasing $leaf_slews] {
+    if {$slew <= $limit} {
+      break
+    }
+    set driver [clock_driver [$block findNet $leaf]]
+    if {$driver eq "NULL"} {
+      error "clock balance: the leaf $leaf has no driver"
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    set index [lsearch -exact $::clock_buffers $master]
+    if {$index >= 0 && $index < [llength $::clock_buffers] - 1} {
+      set larger [lindex $::clock_buffers [expr {$index + 1}]]
+      $inst swapMaster [[ord::get_db] findMaster $larger]
+      puts [format "clock balance: leaf %s slews %.1f ps, %s from %s to %s" $leaf $slew [$inst getName] $master $larger]
+    } elseif {[string match BUF* $master]} {
+      puts [format "clock balance: leaf %s slews %.1f ps, split beside %s" $leaf $slew [$inst getName]]
+      split_leaf $leaf ${prefix}_$changed driver
+    } else {
+      puts [format "clock balance: leaf %s slews %.1f ps behind %s (%s), left" $leaf $slew [$inst getName] $master]
+      continue
+    }
+    incr changed
+  }
+  return $changed
 }

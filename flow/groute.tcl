@@ -11,23 +11,40 @@ estimate_parasitics -global_routing
 
 # PORT REGISTERS AND LEAF SLEW, AGAIN
 # The clock stage balances on the placement estimate, which read a leaf of
-# port registers 34 ps earlier than its routed arrival on R29's top; the
-# global-route estimate read it within 1 ps, and R29's worst clock-pin slew
-# 3 ps above the routed figure at TT. Port registers still off the level's
-# target move to a leaf near the mean, and leaves past the level's slew
-# target at SS are split. After such a change the nets are routed again and
-# the parasitics estimated afresh, from the placement estimate first, since
-# the resizer otherwise stops on the changed nets (EST-0104).
+# port registers 34 ps earlier than its routed arrival on R29's top (the
+# wire into its buffer); the global-route estimate read it within 1 ps,
+# and R29's worst clock-pin slew 3 ps above the routed figure at TT. Port
+# registers still off the level's target move to a copy of a leaf buffer
+# near the mean, and leaves past the level's slew target at SS get a larger
+# buffer, or are split beside it. Copies and splits stand beside the buffer
+# they copy, since a buffer placed away from it lengthened the feeding net
+# and made an SRAM clock 100 ps late (R34). After each change the nets are
+# routed again and the parasitics estimated afresh, from the placement
+# estimate first, since the resizer otherwise stops on the changed nets
+# (EST-0104), and the balance is measured again, three rounds at most.
+proc route_again {} {
+  global report_dir
+  detailed_placement
+  global_route -congestion_iterations 100 \
+    -congestion_report_file $report_dir/5_congestion_balanced.rpt
+  estimate_parasitics -placement
+  estimate_parasitics -global_routing
+}
 if {[info exists port_skew_target_grt]} {
   source flow/clock_balance.tcl
-  set moved [move_port_registers $port_skew_target_grt 1e9]
-  set split [split_slewed_leaves $clock_leaf_slew_grt clock_split_grt]
-  if {$moved + $split > 0} {
-    detailed_placement
-    global_route -verbose -congestion_iterations 100 \
-      -congestion_report_file $report_dir/5_congestion_balanced.rpt
-    estimate_parasitics -placement
-    estimate_parasitics -global_routing
+  for {set round 1} {$round <= 3} {incr round} {
+    set moved [move_port_registers $port_skew_target_grt 1e9 clock_port_grt$round]
+    if {$moved > 0} {
+      route_again
+    }
+    set fixed [fix_slewed_leaves $clock_leaf_slew_grt clock_split_grt$round]
+    if {$fixed > 0} {
+      route_again
+    }
+    puts "clock balance: round $round, $moved port registers moved, $fixed leaves changed"
+    if {$moved + $fixed == 0} {
+      break
+    }
   }
 }
 
