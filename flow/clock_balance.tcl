@@ -109,9 +109,10 @@ proc register_leaves {} {
 # corner moves to the nearest leaf of the same clock source, within 60 um,
 # whose registers lie within target - 10 ps of it. One that is over limit
 # with no such leaf stops the stage, one under it stays. With a prefix, the
-# register goes instead to a copy of that leaf's buffer beside it, fed from
-# the same net (one copy for each leaf, named prefix_N), so that the leaf's
-# own registers keep their load and slew. Returns the number moved.
+# register goes instead to a buffer of its own beside that leaf's buffer,
+# fed from the same net (prefix_N, the smallest of the level's clock
+# buffers), so that neither the leaf's registers nor the moved ones share
+# a star of long wires. Returns the number moved.
 proc move_port_registers {target limit {prefix ""}} {
   set block [ord::get_db_block]
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -124,7 +125,6 @@ proc move_port_registers {target limit {prefix ""}} {
     dict lappend sources [clock_source [$block findNet $leaf]] $leaf
   }
   set facts [dict create]
-  set copies [dict create]
   set moved 0
   set kept 0
   set worst_kept 0.0
@@ -173,10 +173,7 @@ proc move_port_registers {target limit {prefix ""}} {
     }
     set target_net $best
     if {$prefix ne ""} {
-      if {![dict exists $copies [$best getName]]} {
-        dict set copies [$best getName] [copy_leaf_buffer $best ${prefix}_[dict size $copies]]
-      }
-      set target_net [dict get $copies [$best getName]]
+      set target_net [copy_leaf_buffer $best ${prefix}_$moved]
     }
     $iterm disconnect
     $iterm connect $target_net
@@ -191,20 +188,61 @@ proc move_port_registers {target limit {prefix ""}} {
   return $moved
 }
 
-# A buffer of the leaf's driver's master beside that driver, fed from the
-# same net, driving a new clock net, which is returned.
-proc copy_leaf_buffer {leaf name} {
+# A buffer beside the leaf's driver, fed from the same net (or, with from
+# set to leaf, from the leaf itself), driving a new clock net, which is
+# returned. It is the smallest of the level's clock buffers.
+proc copy_leaf_buffer {leaf name {from feed}} {
   set block [ord::get_db_block]
   set driver [clock_driver $leaf]
   set inst [$driver getInst]
-  set buffer [odb::dbInst_create $block [$inst getMaster] $name]
+  set master [[ord::get_db] findMaster [lindex $::clock_buffers 0]]
+  set buffer [odb::dbInst_create $block $master $name]
   $buffer setLocation {*}[$inst getLocation]
   $buffer setPlacementStatus PLACED
   set net [odb::dbNet_create $block ${name}_clk]
   $net setSigType CLOCK
-  [$buffer findITerm A] connect [[$inst findITerm A] getNet]
+  if {$from eq "leaf"} {
+    [$buffer findITerm A] connect $leaf
+  } else {
+    [$buffer findITerm A] connect [[$inst findITerm A] getNet]
+  }
   [$buffer findITerm Y] connect $net
   return $net
+}
+
+# Port registers more than limit ps before the mean at a loaded corner,
+# with no leaf near the mean to go to, get one buffer more: those of each
+# leaf move to a buffer beside the leaf's buffer, fed from the leaf
+# (prefix_N). Returns the number moved.
+proc delay_early_registers {limit prefix} {
+  set means [corner_means]
+  set early [dict create]
+  dict for {name iterm} [port_clock_pins] {
+    set arrivals [pin_arrival $iterm]
+    if {[dict size $arrivals] == 0} {
+      continue
+    }
+    set off [offset $arrivals $means]
+    if {$off < -$limit} {
+      dict lappend early [[$iterm getNet] getName] [list $name $iterm $off]
+    }
+  }
+  set block [ord::get_db_block]
+  set index 0
+  set moved 0
+  dict for {leaf registers} $early {
+    set net [copy_leaf_buffer [$block findNet $leaf] ${prefix}_$index leaf]
+    foreach register $registers {
+      lassign $register name iterm off
+      $iterm disconnect
+      $iterm connect $net
+      incr moved
+    }
+    puts [format "clock balance: %d port registers of %s up to %.1f ps before the mean, on %s" \
+      [llength $registers] $leaf [tcl::mathfunc::min {*}[lmap register $registers {lindex $register 2}]] [$net getName]]
+    incr index
+  }
+  return $moved
 }
 
 # The half of a leaf's registers farther from its buffer get a buffer of

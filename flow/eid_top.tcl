@@ -94,6 +94,10 @@ set clock_leaf_slew_cts 45.0
 # 71.4 ps at TT: port registers are held to 25 ps of the mean there, and
 # leaves are split past 60 ps at SS.
 set port_skew_target_grt 25.0
+# Tile feed 0's column registers have no leaf near the mean within 60 um;
+# they read -44.0 ps at global route in R34 and -44.7 ps at sign-off in
+# R29, so those beyond 35 ps get one buffer more.
+set port_skew_early_grt 35.0
 set clock_leaf_slew_grt 60.0
 
 # The net that a leaf comes from through tree buffers only.

@@ -15,7 +15,8 @@ estimate_parasitics -global_routing
 # wire into its buffer); the global-route estimate read it within 1 ps,
 # and R29's worst clock-pin slew 3 ps above the routed figure at TT. Port
 # registers still off the level's target move to a copy of a leaf buffer
-# near the mean, and leaves past the level's slew target at SS get a larger
+# near the mean, those far before it that have no such leaf get one buffer
+# more, and leaves past the level's slew target at SS get a larger
 # buffer, or are split beside it. Copies and splits stand beside the buffer
 # they copy, since a buffer placed away from it lengthened the feeding net
 # and made an SRAM clock 100 ps late (R34). After each change the nets are
@@ -34,6 +35,7 @@ if {[info exists port_skew_target_grt]} {
   source flow/clock_balance.tcl
   for {set round 1} {$round <= 3} {incr round} {
     set moved [move_port_registers $port_skew_target_grt 1e9 clock_port_grt$round]
+    incr moved [delay_early_registers $port_skew_early_grt clock_delay_grt$round]
     if {$moved > 0} {
       route_again
     }
