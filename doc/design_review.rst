@@ -259,10 +259,16 @@ run and passed is kept in the README's list of what is open.
        The top's sign-off failed on these alone.
      - The clock stage moves port registers more than 20 ps off the mean to
        a leaf near it and splits leaves over 45 ps at SS on the placement
-       estimate, before routing. A clock round after recovery does the same
-       on the routed top and routes only what it changed (specification,
-       Clock distribution).
+       estimate, before routing. The global route stage does it again on
+       its own estimate, which is within about 1 ps of the routed arrival,
+       with new buffers beside the ones they copy, and routes again after
+       each change. A clock round after recovery measures the routed top
+       and routes only what it changed (specification, Clock
+       distribution).
      - Open. R31: the round after recovery moved five registers and split
        the leaf on R29's recovered top, but its route stopped on DRT-1231.
-       R32: the clock stage's change to global route on R29's placement.
-       No full run has carried it.
+       R32: the clock stage's change alone left +43.8 ps at global route.
+       R34, trial 3 on R29's placement: every port register within
+       29.6 ps of the mean and the worst clock pin at 63.7 ps at SS on the
+       global-route estimate. R36, a clean run carrying it, had not ended
+       when this was written.

@@ -814,6 +814,22 @@ tight target. A leaf whose registers slew past 45 ps at SS on the
 estimate is split, and the half of its registers farther from its buffer
 gets a buffer of the same size at their centre, fed from the same net.
 
+The global route stage takes both again on its own estimate, which read
+R29's late leaf within 1 ps of its routed arrival; the placement estimate
+had missed 28 to 34 ps in the wire into such a leaf's buffer (R34). A
+port register more than 25 ps off the mean gets a buffer of its own, the
+smallest clock buffer, beside the buffer of the nearest leaf within
+60 um whose registers lie near the mean, fed from the same net. A port
+register more than 35 ps before the mean with no such leaf gets one
+buffer more, beside its leaf's buffer and fed from that leaf. A leaf whose
+registers slew past 60 ps at SS on the estimate (about 50 ps at TT once
+routed, from R29's figures) gets the next larger clock buffer, or at the
+largest is split beside its buffer. Every new buffer stands beside the
+one it copies, since one placed away from it lengthened the feeding net
+and made an SRAM clock 100 ps late (R34). After each change the nets are
+routed globally again and measured, three rounds at most, before the
+stage's timing repair.
+
 After leakage recovery a clock round measures the same on the routed top
 at SS, FF and TT, with a target of 42 ps for port registers and 52 ps of
 slew at TT. It moves and splits as above, repairs the changed paths with

@@ -1,9 +1,13 @@
 source flow/common.tcl
 set ::clock_tree_built 1
+# The round reads what sign-off reads (R31: 72.8 ps and 67.0 ps, both equal
+# to sign-off's), and any change it makes costs a detailed route of the
+# recovered top, which stopped on DRT-1231 in R31. So it acts only where
+# sign-off would fail, with 1 ps to spare.
 set clock_slew_limit 60.0
-set clock_slew_target 52.0
+set clock_slew_target [expr {$clock_slew_limit - 1.0}]
 set port_skew_limit [expr {0.05 * 941.0}]
-set port_skew_target [expr {$port_skew_limit - 5.0}]
+set port_skew_target [expr {$port_skew_limit - 1.0}]
 
 source flow/clock_balance.tcl
 
@@ -144,10 +148,13 @@ global_route -start_incremental
 # register moves to the nearest leaf of the same clock source whose
 # registers lie near the mean, and the timing repair below pays for its new
 # arrival.
-set moved [move_port_registers $port_skew_target $port_skew_limit]
+set moved [move_port_registers $port_skew_target $port_skew_limit clock_round_port]
 
-# SPLIT LEAVES
-# A leaf whose far registers slew past the target at TT is split.
+# SLEWED LEAVES
+# A leaf whose registers slew past the target at TT gets the next larger
+# clock buffer, or at the largest is split beside its buffer, as at global
+# route (a split buffer away from its leaf's buffer made an SRAM clock
+# 100 ps late in R34).
 set slew_list $out_dir/5_5_clocks_slew.txt
 write_db $out_dir/5_5_clocks_check.odb
 exec env LEVEL=$level CORNER=tt DATABASE=$out_dir/5_5_clocks_check.odb SPEF=$::env(SPEF) \
@@ -168,8 +175,17 @@ foreach line $slewed {
 }
 set index 0
 foreach name [dict keys $split_nets] {
-  split_leaf $name clock_round_split_$index
-  incr index
+  set inst [[clock_driver [$block findNet $name]] getInst]
+  set master [[$inst getMaster] getName]
+  set position [lsearch -exact $clock_buffers $master]
+  if {$position >= 0 && $position < [llength $clock_buffers] - 1} {
+    set larger [lindex $clock_buffers [expr {$position + 1}]]
+    $inst swapMaster [[ord::get_db] findMaster $larger]
+    puts "clock eco: [$inst getName] from $master to $larger"
+  } else {
+    split_leaf $name clock_round_split_$index driver
+    incr index
+  }
 }
 global_connect
 

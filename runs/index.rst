@@ -340,3 +340,43 @@ view and are estimates.
      - --
      - 9,186.1 at global route
      - ``r32_port_registers_at_the_tree.rst``
+   * - R33
+     - both
+     - ``make signoff`` from a clean clone of ``8862bf2``, stopped by hand in the top's placement when R34's first trial showed its defects
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - ``r34_balance_at_global_route.rst``
+   * - R34
+     - top
+     - balance of port registers and clock slew at the global route stage, three trials on R29's placement and R32's clock stage: trial 3 holds every port register within 29.6 ps of the mean and the worst clock pin at 63.7 ps at SS on the global-route estimate
+     - -39.7 at global route (trial 3)
+     - -99.2
+     - -19.7 (pair merges from the tiles, at FF)
+     - 0
+     - --
+     - 9,166.2 at global route
+     - ``r34_balance_at_global_route.rst``
+   * - R35
+     - both
+     - ``make signoff`` from a clean clone of ``1ef368b``, stopped by hand in the top's placement when R34's second trial left tile feed 0's column registers at -44.0 ps
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - ``r34_balance_at_global_route.rst``
+   * - R36
+     - both
+     - ``make signoff`` from a clean clone of ``2c877aa`` (R34's trial 3), from 16:49 UTC; under way when this was written
+     - see record
+     - --
+     - --
+     - --
+     - --
+     - --
+     - ``r36_clean_make_signoff.rst``

@@ -36,14 +36,14 @@ typical-only SRAM model are estimates. The design is signed off only by a
 with 28 checks passed and one failed, clocks (port skew 72.8 ps against
 47.05 ps at SS on the start registers of four ring slices, and clock-pin
 slew 67.0 ps against 60 ps at TT on two tile feed registers). No release
-has been made.** A clock round on R29's recovered top (R31) moved those
-registers and split that leaf, but its route stopped on an untouched pin
-(DRT-1231) before the top's sign-off. The clock stage now mends both
-before routing; judged at global route on R29's placement (R32), it
-cured the four late registers, but the leaf it gave six others reads
-+43.8 ps there, so the balancing is to move to the global route stage,
-whose estimate read R29's late leaf within 1 ps of its routed value. No
-full run has carried it yet.
+has been made.** The flow now balances port registers and clock slew at
+the global route stage, on an estimate that read R29's late leaf within
+1 ps of its routed arrival; on R29's placement it held every port
+register within 29.6 ps of the mean and the worst clock pin at 63.7 ps at
+SS on that estimate (R34, trial 3). R36, `make signoff
+SIGNOFF_FLAGS=--record` from a clean checkout of `2c877aa`, which carries
+it, was under way when this was written (runs/r36_clean_make_signoff.rst);
+no full run has yet carried the change to sign-off.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -117,22 +117,27 @@ Open:
   (72.8 ps against 47.05 ps at SS, the start registers of ring slices 2 to
   5 on one late leaf) and on clock-pin slew at TT (67.0 ps against 60 ps,
   two registers at the far end of tile feed 0's data-gate leaf). The flow
-  had measured neither. The clock stage now moves port registers more than
+  had measured neither. The clock stage moves port registers more than
   20 ps off the mean to a leaf near it and splits leaves that slew past
-  45 ps at SS on the placement estimate (`flow/clock_balance.tcl`, review
-  row R21), and a clock round after recovery (`flow/clock_eco.tcl`) does
-  the same on the routed top, routing only if it changed something. On
-  R29's recovered top that round's incremental route stopped on DRT-1231
-  (R31). The clock stage's change, judged at global route on R29's
-  placement, cured the four registers but left six others at +43.8 ps on
-  the global-route estimate and setup at -12.9 ps against R29's -6.0 ps
-  (R32); the next step is to balance at the global route stage. No full
-  run has carried either.
-- The ECO round's incremental route stops on a kept pin without an access
-  point (DRT-1231), and every signal net is then routed again (R19 to R22,
-  R25, R29); the timing round by Vt flavour takes back what that costs.
-  Clearing the stopped pin's net only moved the stop to the next kept
-  scan-enable pin (R26).
+  45 ps at SS on the placement estimate; the global route stage then does
+  the same on its own estimate, with each new buffer beside the one it
+  copies, port registers far before the mean delayed by one buffer, and a
+  global route again after each change (`flow/clock_balance.tcl`,
+  `flow/groute.tcl`, review row R21, specification, Clock distribution).
+  A clock round after recovery (`flow/clock_eco.tcl`) measures the routed
+  top and routes only if it changes something; on R29's recovered top its
+  incremental route stopped on DRT-1231 (R31). Judged at global route on
+  R29's placement (R34, trial 3): port registers within 29.6 ps, worst
+  clock pin 63.7 ps at SS, setup -39.7 ps and hold -19.7 ps on that
+  estimate, which the later stages repair on extracted wires. R36 carries
+  it; its result is not in this commit.
+- The ECO round's incremental route stopped on a kept pin without an
+  access point (DRT-1231) in every run of the top from R19 to R29, and
+  every signal net was then routed again; the timing round by Vt flavour
+  takes back what that costs. Clearing the stopped pin's net only moved the
+  stop to the next kept scan-enable pin (R26). The top's ECO round now goes
+  to the route of every signal net at once, which saves the 40 minutes of
+  the attempt that always stopped.
 - The top's clock tree. The tree builder puts the 53 clock gates on a tree
   of their own beside the registers' tree, and the two join only at the
   root, so the SRAM address paths (ring slice registers behind the ingress
