@@ -831,12 +831,14 @@ routed globally again and measured, three rounds at most, before the
 stage's timing repair.
 
 After leakage recovery a clock round measures the same on the routed top
-at SS, FF and TT, with a target of 42 ps for port registers and 52 ps of
-slew at TT. It moves and splits as above, repairs the changed paths with
-2 ps margins and routes only the touched nets; with nothing to change it
-routes nothing, since a detailed route of the recovered top can stop on
-an untouched pin (DRT-1231, R31). It stops where a register stays over
-sign-off's limits.
+at SS, FF and TT, as sign-off does, and acts only 1 ps inside sign-off's
+limits (46.05 ps for port registers, 59 ps of slew at TT), since any
+change costs a detailed route of the recovered top, which can stop on an
+untouched pin (DRT-1231, R31). It gives port registers buffers of their
+own and slewed leaves a larger buffer, as the global route stage does,
+repairs the changed paths with 2 ps margins and routes only the touched
+nets; with nothing to change it routes nothing. It stops where a register
+stays over sign-off's limits.
 
 Timing budgets
 --------------

@@ -372,11 +372,21 @@ view and are estimates.
      - ``r34_balance_at_global_route.rst``
    * - R36
      - both
-     - ``make signoff`` from a clean clone of ``2c877aa`` (R34's trial 3), from 16:49 UTC; under way when this was written
+     - ``make signoff`` from a clean clone of ``2c877aa`` (R34's trial 3), stopped by hand in the top's placement when the clock round's targets were set to sign-off's limits
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - ``r34_balance_at_global_route.rst``
+   * - R37
+     - both
+     - ``make signoff`` from a clean clone of ``a52a052``, from 17:31 UTC; under way when this was written
      - see record
      - --
      - --
      - --
      - --
      - --
-     - ``r36_clean_make_signoff.rst``
+     - ``r37_clean_make_signoff.rst``

@@ -122,8 +122,17 @@ Clean runs stopped
   the top's placement, once trial 2 showed the early tile feed registers
   at -44.0 ps.
 
-R36 is the same command from a clean clone of ``2c877aa``, from 16:49 UTC
-(runs/r36_clean_make_signoff.rst).
+* R36: the same from ``2c877aa``, from 16:49 UTC; stopped at 17:30 UTC in
+  the top's placement. Its clock round after recovery would have acted on
+  any register clock pin over 52 ps at TT, and trial 3's worst pin,
+  63.7 ps at SS on the global-route estimate, stands for about 51 ps at TT
+  after recovery by R29's figures (84.0 ps against 67.0 ps), so the round
+  might have split a leaf and routed the recovered top for a pin that
+  sign-off passes. ``a52a052`` lets the round act only 1 ps inside
+  sign-off's limits, with the global route stage's buffer rules.
+
+R37 is the same command from a clean clone of ``a52a052``, from 17:31 UTC
+(runs/r37_clean_make_signoff.rst).
 
 Not done
 --------

@@ -40,9 +40,9 @@ has been made.** The flow now balances port registers and clock slew at
 the global route stage, on an estimate that read R29's late leaf within
 1 ps of its routed arrival; on R29's placement it held every port
 register within 29.6 ps of the mean and the worst clock pin at 63.7 ps at
-SS on that estimate (R34, trial 3). R36, `make signoff
-SIGNOFF_FLAGS=--record` from a clean checkout of `2c877aa`, which carries
-it, was under way when this was written (runs/r36_clean_make_signoff.rst);
+SS on that estimate (R34, trial 3). R37, `make signoff
+SIGNOFF_FLAGS=--record` from a clean checkout of `a52a052`, which carries
+it, was under way when this was written (runs/r37_clean_make_signoff.rst);
 no full run has yet carried the change to sign-off.
 
 | target | limit | measured | run |
@@ -125,12 +125,13 @@ Open:
   global route again after each change (`flow/clock_balance.tcl`,
   `flow/groute.tcl`, review row R21, specification, Clock distribution).
   A clock round after recovery (`flow/clock_eco.tcl`) measures the routed
-  top and routes only if it changes something; on R29's recovered top its
-  incremental route stopped on DRT-1231 (R31). Judged at global route on
+  top as sign-off does and routes only if it changes something; on R29's
+  recovered top its incremental route stopped on DRT-1231 (R31). Judged at global route on
   R29's placement (R34, trial 3): port registers within 29.6 ps, worst
   clock pin 63.7 ps at SS, setup -39.7 ps and hold -19.7 ps on that
-  estimate, which the later stages repair on extracted wires. R36 carries
-  it; its result is not in this commit.
+  estimate, which the later stages repair on extracted wires. The clock
+  round acts only 1 ps inside sign-off's limits. R37 carries all of it;
+  its result is not in this commit.
 - The ECO round's incremental route stopped on a kept pin without an
   access point (DRT-1231) in every run of the top from R19 to R29, and
   every signal net was then routed again; the timing round by Vt flavour
