@@ -161,8 +161,8 @@ Tools: the `signoff` command (the project's sign-off), Yosys with
 `read_slang`, OpenROAD, OpenSTA, Verilator, Icarus Verilog, Python 3 and GNU
 make, with the ASAP7 platform under `$FLOW_HOME`. Results go to `build/`.
 The test command, which CI runs, is `make ci`. On a clean clone of commit
-`453c307` with an empty home folder it closed with `ci: 13 passed, 0 failed`
-in about 26 minutes, at a lower priority beside R32's trial.
+`e30f2d6` with an empty home folder it closed with `ci: 13 passed, 0 failed`
+in about 18 minutes, at a lower priority beside R37.
 
 | command | what it does |
 |---|---|
@@ -175,7 +175,7 @@ in about 26 minutes, at a lower priority beside R32's trial.
 | `make handoff` | the views for chip integration in `build/handoff/`: GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, stand-alone SDCs, Vt shares, leakage and a manifest, each Liberty and SDC read once into OpenSTA |
 | `make top-eco` | the ECO round on the top's routed database |
 | `make tile-leakage`, `top-leakage` | leakage recovery on a level's last routed database |
-| `make top-clocks` | the clock round on the top's recovered database: port registers to the mean arrival and slewed leaves split, touched nets routed if any, the result measured against the port-skew and TT clock-slew limits |
+| `make top-clocks` | the clock round on the top's recovered database: where a port register or a register clock pin is within 1 ps of sign-off's port-skew or TT clock-slew limit, the register gets a buffer of its own near the mean or the leaf a larger buffer, touched nets are routed, and the result is measured against both limits |
 | `make images` | pictures of both final layouts and the top's floorplan, copied by hand to `doc/images` |
 | `make integration-figures RUN=...` | the integration notes' tables from a finished build into `doc/integration_figures.rst` |
 | `env LEVEL=eid_top DATABASE=... SPEF=... openroad -exit flow/derate_report.tcl` | where the worst setup and hold paths' clock paths part, and what the derate costs there (`SPEF=placement` after the clock stage; `TO` or `FROM` as `master:pin`) |
