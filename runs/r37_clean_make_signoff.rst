@@ -22,7 +22,63 @@ R29's commit it carries:
 The RTL, constraints and every stage before the top's clock stage are as
 in R29.
 
+So far
+------
+
+Stage times (seconds): tile synthesis 30, floorplan 18, placement 105,
+clock 69, global route 42, detailed route 983, leakage 401, final 41,
+views 61; top synthesis 80, floorplan 167, placement 1,326, clock stage
+383, global route 1,808 (three balance rounds).
+
+The tile: ``SIGNOFF PASS`` (27 passed; frozen, macros, antenna, rebuilt,
+levels, faults and record not applicable), setup +20.1 ps at SS, hold
++11.8 ps at FF, 22,985 placed cells, as in R29.
+
+The top's clock stage and global route equal R34's trial 3 figure for
+figure, since the placement is R29's and the stages are those of the
+trial:
+
+.. list-table::
+   :header-rows: 1
+
+   * - top
+     - R29
+     - R37
+   * - after the clock stage, setup / hold
+     - +2.0 / +5.0 ps
+     - +1.2 / +5.0 ps
+   * - balance rounds at global route
+     - --
+     - 3: 15 port registers moved or delayed, 5 leaves changed
+   * - port registers, global-route estimate, earliest / latest
+     - -34.9 / +76.4 ps
+     - -29.6 / +23.3 ps
+   * - worst register clock-pin slew at SS, global-route estimate
+     - 84.0 ps
+     - 63.7 ps
+   * - at global route, setup WNS (TNS)
+     - -6.0 (-6.0) ps
+     - -39.7 (-99.2) ps
+   * - at global route, hold WNS (TNS)
+     - -0.3 (-0.3) ps
+     - -19.7 (-2,266.1) ps
+   * - standard cells at global route
+     - 65,320
+     - 65,799 (9,166.2 um2)
+   * - global-route overflow
+     - none
+     - none
+
+The setup misses at global route are the SRAM address paths of the ring
+slices and the hold misses the pair merges' registers from the tiles'
+outputs at FF (R34). In R29 the ECO round and the timing round by Vt
+flavour took the top from -31.5 ps of setup and -26.8 ps of hold after
+detailed route to +5.7 and +1.4 ps; whether they do so here is what the
+rest of the run shows.
+
 State when this was written
 ---------------------------
 
-The run was under way; see the last section.
+The top's detailed route was running (from 19:22 UTC). The ECO round,
+the timing round, leakage recovery, the clock round, the final stage and
+the top's sign-off were still to come, and ``make handoff`` after them.
