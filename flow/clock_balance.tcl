@@ -392,3 +392,28 @@ proc fix_slewed_leaves {limit prefix} {
   }
   return $changed
 }
+
+# Buffers of this balance (named clock_*) whose registers have all moved on
+# are removed with their nets: a buffer left driving nothing has a net of
+# one pin, which the global router gives no guide and the detailed router
+# then stops on (DRT-0222, R37). Returns the number removed.
+proc remove_idle_clock_buffers {} {
+  set block [ord::get_db_block]
+  set removed 0
+  foreach inst [$block getInsts] {
+    if {![string match clock_* [$inst getName]] || ![string match BUF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set net [[$inst findITerm Y] getNet]
+    if {$net ne "NULL" && [llength [$net getITerms]] > 1} {
+      continue
+    }
+    puts "clock balance: [$inst getName] drives nothing and is removed"
+    odb::dbInst_destroy $inst
+    if {$net ne "NULL"} {
+      odb::dbNet_destroy $net
+    }
+    incr removed
+  }
+  return $removed
+}

@@ -36,6 +36,7 @@ if {[info exists port_skew_target_grt]} {
   for {set round 1} {$round <= 3} {incr round} {
     set moved [move_port_registers $port_skew_target_grt 1e9 clock_port_grt$round]
     incr moved [delay_early_registers $port_skew_early_grt clock_delay_grt$round]
+    remove_idle_clock_buffers
     if {$moved > 0} {
       route_again
     }
@@ -54,20 +55,9 @@ if {[info exists port_skew_target_grt]} {
 repair_design {*}$repair_design_args
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
-# The repaired placement is legalized and the changed nets routed again.
-# Where the balance above ran, every net is routed again: with an
-# incremental route, three of the port registers' buffers that
-# legalization moved by a row kept their old guides, and the detailed
-# route stopped at once (DRT-0222, R37).
-if {[info exists port_skew_target_grt]} {
-  detailed_placement
-  global_route -congestion_iterations 100 -congestion_report_file $report_dir/5_congestion_repair.rpt
-  estimate_parasitics -placement
-} else {
-  global_route -start_incremental
-  detailed_placement
-  global_route -end_incremental -congestion_report_file $report_dir/5_congestion_repair.rpt
-}
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/5_congestion_repair.rpt
 check_placement
 
 write_db $out_dir/5_1_grt.odb
