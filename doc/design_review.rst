@@ -270,5 +270,6 @@ run and passed is kept in the README's list of what is open.
        R32: the clock stage's change alone left +43.8 ps at global route.
        R34, trial 3 on R29's placement: every port register within
        29.6 ps of the mean and the worst clock pin at 63.7 ps at SS on the
-       global-route estimate. R37, a clean run carrying it, had not ended
-       when this was written.
+       global-route estimate. R37 reproduced that and stopped at detailed
+       route on three buffers left driving nothing (DRT-0222, mended); R39,
+       a clean run carrying it, had not ended when this was written.

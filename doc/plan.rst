@@ -828,7 +828,9 @@ largest is split beside its buffer. Every new buffer stands beside the
 one it copies, since one placed away from it lengthened the feeding net
 and made an SRAM clock 100 ps late (R34). After each change the nets are
 routed globally again and measured, three rounds at most, before the
-stage's timing repair.
+stage's timing repair. A buffer of the balance whose registers have all
+moved on to another is removed with its net, since a net of one pin gets
+no guide and stops the detailed route (DRT-0222, R37).
 
 After leakage recovery a clock round measures the same on the routed top
 at SS, FF and TT, as sign-off does, and acts only 1 ps inside sign-off's

@@ -382,8 +382,28 @@ view and are estimates.
      - ``r34_balance_at_global_route.rst``
    * - R37
      - both
-     - ``make signoff`` from a clean clone of ``a52a052``, from 17:31 UTC; under way when this was written
-     - see record
+     - ``make signoff`` from a clean clone of ``a52a052``: tile ``SIGNOFF PASS``; the top's global route equals R34's trial 3, and its detailed route stopped at once on three buffers whose guides the closing incremental global route had not moved with them (DRT-0222)
+     - -39.7 at global route
+     - -99.2
+     - -19.7
+     - 0
+     - --
+     - 9,166.2 at global route
+     - ``r37_clean_make_signoff.rst``
+   * - R38
+     - both
+     - ``make signoff`` from a clean clone of ``df19f0a`` (a full global route at the end of the top's global route stage), stopped by hand in the tile's flow when R37's stop was traced to idle buffers instead
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - ``r37_clean_make_signoff.rst``
+   * - R39
+     - both
+     - ``make signoff`` from a clean clone of ``c21b8f0`` (idle balance buffers removed after each round), from 20:28 UTC; under way when this was written
+     - --
      - --
      - --
      - --

@@ -76,9 +76,29 @@ flavour took the top from -31.5 ps of setup and -26.8 ps of hold after
 detailed route to +5.7 and +1.4 ps; whether they do so here is what the
 rest of the run shows.
 
-State when this was written
----------------------------
+The stop
+--------
 
-The top's detailed route was running (from 19:22 UTC). The ECO round,
-the timing round, leakage recovery, the clock round, the final stage and
-the top's sign-off were still to come, and ``make handoff`` after them.
+The top's detailed route stopped at once, at 19:23 UTC::
+
+  [ERROR DRT-0222] Pin clock_port_grt1_0/Y is not visited by any guide
+  [ERROR DRT-0222] Pin clock_port_grt1_4/Y is not visited by any guide
+  [ERROR DRT-0222] Pin clock_port_grt1_6/Y is not visited by any guide
+  Error: droute.tcl, 10 DRT-0222
+
+These are three of the buffers that the first balance round put beside
+``clkbuf_leaf_44_clk_regs``. The second round moved their registers on to
+other buffers, so each drove a net of one pin, which the global router
+gives no guide. The stop was found at 20:05 UTC. A first reading took it
+for guides left behind by the legalization inside the stage's closing
+incremental route (the buffer stood a row from the guides that its net
+had), and ``df19f0a`` routed every net globally again at the end of the
+stage; R38, ``make signoff SIGNOFF_FLAGS=--record`` from a clean clone of
+``df19f0a``, started at 20:07 UTC. On R37's ``5_1_grt.odb``, a full
+global route, and ``pin_access`` with a full global route, both stopped
+the detailed route the same way; removing the three idle buffers let it
+pass the guides and start routing (stopped by hand in its first pass).
+``c21b8f0`` therefore removes every balance buffer that drives nothing
+after each round and keeps the incremental route at the end of the stage,
+and R38 was stopped at 20:28 UTC in the tile's flow. R39 is the same
+command from a clean clone of ``c21b8f0``, from 20:28 UTC.

@@ -41,9 +41,13 @@ the global route stage, on an estimate that read R29's late leaf within
 1 ps of its routed arrival; on R29's placement it held every port
 register within 29.6 ps of the mean and the worst clock pin at 63.7 ps at
 SS on that estimate (R34, trial 3). R37, `make signoff
-SIGNOFF_FLAGS=--record` from a clean checkout of `a52a052`, which carries
-it, was under way when this was written (runs/r37_clean_make_signoff.rst);
-no full run has yet carried the change to sign-off.
+SIGNOFF_FLAGS=--record` from a clean checkout of `a52a052`, signed off the
+tile again and reproduced that global route, but its detailed route
+stopped at once on three balance buffers left driving nothing
+(DRT-0222), which `c21b8f0` removes. R39, the same command from a clean
+checkout of `c21b8f0`, was under way when this was written
+(runs/r37_clean_make_signoff.rst); no full run has yet carried the change
+to sign-off.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -130,7 +134,7 @@ Open:
   R29's placement (R34, trial 3): port registers within 29.6 ps, worst
   clock pin 63.7 ps at SS, setup -39.7 ps and hold -19.7 ps on that
   estimate, which the later stages repair on extracted wires. The clock
-  round acts only 1 ps inside sign-off's limits. R37 carries all of it;
+  round acts only 1 ps inside sign-off's limits. R39 carries all of it;
   its result is not in this commit.
 - The ECO round's incremental route stopped on a kept pin without an
   access point (DRT-1231) in every run of the top from R19 to R29, and
