@@ -10,13 +10,11 @@ set port_skew_limit [expr {0.05 * 941.0}]
 set port_skew_target [expr {$port_skew_limit - 1.0}]
 
 source flow/clock_balance.tcl
+source flow/extracted.tcl
 
 # CHECK SESSION
 if {[info exists ::env(CHECK)]} {
-  open_stage $out_dir/5_5_clocks.odb
-  foreach corner [dict keys $corner_tags] {
-    read_spef -corner $corner $out_dir/5_5_clocks.spef
-  }
+  open_extracted $out_dir/5_5_clocks.odb $out_dir/5_5_clocks.spef
   report_stage 5_5_clocks
   set means [corner_means]
   set worst 0.0
@@ -97,8 +95,7 @@ if {[info exists ::env(ROUTE_MODE)]} {
 # flow's two corners do not load. A session of its own at TT lists the
 # pins over SLEW_LIMIT.
 if {[info exists ::env(SLEW_LIST)]} {
-  open_stage $::env(DATABASE)
-  read_spef -corner tt $::env(SPEF)
+  open_extracted $::env(DATABASE) $::env(SPEF) tt
   set file [open $::env(SLEW_LIST) w]
   foreach pin [sta::all_registers -clock_pins] {
     set slew [get_property $pin slew_max]
@@ -110,11 +107,8 @@ if {[info exists ::env(SLEW_LIST)]} {
   exit
 }
 
-open_stage $::env(DATABASE)
+open_extracted $::env(DATABASE) $::env(SPEF)
 set_thread_count 14
-foreach corner [dict keys $corner_tags] {
-  read_spef -corner $corner $::env(SPEF)
-}
 report_stage 5_5_clocks_before
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]

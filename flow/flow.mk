@@ -79,7 +79,7 @@ $(1)-eco: $(1)-route
 
 $(1)-timing: $(1)-eco
 	$$(STAGE) $(2)/timing --inputs build/$(2)/5_2_eco.odb build/$(2)/5_2_eco.spef $(call flow_inputs,$(2)) \
-	  flow/timing_eco.tcl \
+	  flow/timing_eco.tcl flow/extracted.tcl \
 	  --outputs build/$(2)/5_4_timing.odb build/$(2)/5_4_timing.spef --log build/$(2)/logs/5_4_timing.log \
 	  -- env LEVEL=$(2) $$(OPENROAD) flow/timing_eco.tcl
 
@@ -91,7 +91,7 @@ $(1)-leakage: $(1)-$(leakage_from_$(2))
 
 $(1)-clocks: $(1)-leakage
 	$$(STAGE) $(2)/clocks --inputs build/$(2)/5_3_leakage.odb build/$(2)/$(basename $(call leakage_db,$(2))).spef \
-	  $(call flow_inputs,$(2)) flow/clock_eco.tcl flow/clock_balance.tcl \
+	  $(call flow_inputs,$(2)) flow/clock_eco.tcl flow/clock_balance.tcl flow/extracted.tcl \
 	  --outputs build/$(2)/5_5_clocks.odb --log build/$(2)/logs/5_5_clocks.log \
 	  -- env LEVEL=$(2) DATABASE=build/$(2)/5_3_leakage.odb SPEF=build/$(2)/$(basename $(call leakage_db,$(2))).spef \
 	  $$(OPENROAD) flow/clock_eco.tcl

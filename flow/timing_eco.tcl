@@ -1,13 +1,12 @@
 source flow/common.tcl
 set ::clock_tree_built 1
-open_stage $out_dir/5_2_eco.odb
+source flow/extracted.tcl
 
 # PARASITICS
-# The ECO round's extraction is read; extracting here would drop the
-# router's patches from the database written below.
-foreach corner [dict keys $corner_tags] {
-  read_spef -corner $corner $out_dir/5_2_eco.spef
-}
+# The ECO round's extraction is read, before the constraints (see
+# flow/extracted.tcl); extracting here would drop the router's patches from
+# the database written below.
+open_extracted $out_dir/5_2_eco.odb $out_dir/5_2_eco.spef
 report_stage 5_4_timing_before
 
 # SETUP BY FLAVOUR
@@ -21,7 +20,29 @@ proc faster {master} {
   return [[ord::get_db] findMaster $stem[expr {$vt eq "R" ? "L" : "SL"}]]
 }
 set margin 5.0
+# A faster flavour also shortens the short paths through a cell, and no
+# later stage repairs hold: a cell whose outputs have under hold_guard of
+# hold slack keeps its flavour.
+set hold_guard 10.0
+proc hold_slack {inst} {
+  set worst 1e30
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set pin [get_pins -quiet [$inst getName]/[[$iterm getMTerm] getName]]
+    if {$pin eq ""} {
+      continue
+    }
+    set slack [get_property $pin slack_min]
+    if {[string is double -strict $slack] && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
 set swapped 0
+set guarded [dict create]
 for {set round 1} {$round <= 8} {incr round} {
   set paths [find_timing_paths -scenes ss -path_delay max -slack_max $margin -group_path_count 1000 \
     -endpoint_path_count 1]
@@ -48,6 +69,10 @@ for {set round 1} {$round <= 8} {incr round} {
   }
   set moved 0
   foreach inst [dict keys $cells] {
+    if {[hold_slack $inst] < $hold_guard} {
+      dict set guarded [$inst getName] 1
+      continue
+    }
     set master [faster [[$inst getMaster] getName]]
     if {$master ne "" && $master ne "NULL"} {
       $inst swapMaster $master
@@ -61,6 +86,7 @@ for {set round 1} {$round <= 8} {incr round} {
     break
   }
 }
+puts "timing eco: [dict size $guarded] cells kept their flavour for hold"
 puts [format "timing eco: %d swaps, setup %.1f ps at SS, hold %.1f ps at FF" $swapped \
   [sta::worst_slack -scene ss -max] [sta::worst_slack -scene ff -min]]
 
