@@ -53,8 +53,15 @@ Modes
 The same files serve before and after the clock tree. Port delays are counted
 from the mean clock arrival at the registers through ``at_mean_arrival``,
 which gives ``-clock`` alone while clocks are ideal and adds a
-``-reference_pin`` once the tree is built. Three Tcl variables change what a
-file does when it is read:
+``-reference_pin`` once the tree is built. The reference pin is the
+register clock pin nearest the mean, picked when the file is read, so a
+session that times a routed database reads the parasitics first, as
+sign-off does: read before them, the pin is picked on arrivals without
+wires, and in R39 that pin arrived 23.3 ps before sign-off's, which hid a
+9.3 ps setup miss on a port path (review row R22). The timing round, the
+clock round and the leakage stage read in that order; the ECO round and
+the reports of the detailed route and final stages do not. Three Tcl
+variables change what a file does when it is read:
 
 .. list-table::
    :header-rows: 1

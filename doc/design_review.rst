@@ -271,5 +271,27 @@ run and passed is kept in the README's list of what is open.
        R34, trial 3 on R29's placement: every port register within
        29.6 ps of the mean and the worst clock pin at 63.7 ps at SS on the
        global-route estimate. R37 reproduced that and stopped at detailed
-       route on three buffers left driving nothing (DRT-0222, mended); R39,
-       a clean run carrying it, had not ended when this was written.
+       route on three buffers left driving nothing (DRT-0222, mended).
+       R39, a clean run carrying it, routed the top clean: port registers
+       within -37.3 / +45.9 ps of the mean at SS and the worst clock pin
+       at 56.6 ps at TT after the timing round, measured as sign-off
+       measures them; its sign-off is in R40, which had not ended when
+       this was written.
+   * - R22
+     - high
+     - The SDC counts each port budget from the register clock pin nearest
+       the mean arrival, picked when the SDC is read. Sign-off reads the
+       parasitics first; the flow's routed stages read the SDC first, so
+       their pin was picked on arrivals without wires. On R39's
+       timing-round database it arrived 23.3 ps before sign-off's pin, and
+       the round read +7.3 ps of setup where sign-off's order reads
+       -9.3 ps (``col_valid`` into ring slice 2's ingress clock gate).
+     - The timing round and the clock round open their databases with the
+       parasitics read before the constraints (``flow/extracted.tcl``); the
+       timing round leaves a cell under 10 ps of hold slack at its flavour.
+       The ECO round, the detailed route's report and the final stage's
+       report keep the old order; the ECO round is followed by the timing
+       round.
+     - R40: the timing round and the leakage stage, which reads its modes
+       as sign-off does, both read +7.3 ps of setup and +6.7 ps of hold.
+       Sign-off of R40 had not ended when this was written.

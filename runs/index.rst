@@ -382,7 +382,7 @@ view and are estimates.
      - ``r34_balance_at_global_route.rst``
    * - R37
      - both
-     - ``make signoff`` from a clean clone of ``a52a052``: tile ``SIGNOFF PASS``; the top's global route equals R34's trial 3, and its detailed route stopped at once on three buffers whose guides the closing incremental global route had not moved with them (DRT-0222)
+     - ``make signoff`` from a clean clone of ``a52a052``: tile ``SIGNOFF PASS``; the top's global route equals R34's trial 3, and its detailed route stopped at once on three balance buffers left driving nothing (DRT-0222)
      - -39.7 at global route
      - -99.2
      - -19.7
@@ -402,11 +402,21 @@ view and are estimates.
      - ``r37_clean_make_signoff.rst``
    * - R39
      - both
-     - ``make signoff`` from a clean clone of ``c21b8f0`` (idle balance buffers removed after each round), from 20:28 UTC; under way when this was written
+     - ``make signoff`` from a clean clone of ``c21b8f0`` (idle balance buffers removed after each round): tile ``SIGNOFF PASS`` and its release run passed; the top routed clean and met +7.3 / +6.7 ps after the timing round on that round's reading, but the leakage stage, reading the port budgets as sign-off does, found -9.3 ps (``col_valid`` into an ingress clock gate); stopped by hand in recovery
+     - -9.3 (after the timing round, sign-off's reference)
+     - -40.9
+     - +6.7
+     - 0
+     - 0 (detailed route)
+     - 9,386.1 after the ECO round
+     - ``r39_clean_make_signoff.rst``
+   * - R40
+     - top
+     - R39's checkout moved to ``4f1f5bc`` (timing and clock rounds read parasitics before the constraints) and started again; stages up to the ECO round kept by content; timing round +7.3 / +6.7 ps, equal to the leakage stage's reading; under way when this was written
+     - +7.3 after the timing round
+     - 0
+     - +6.7
+     - 0
      - --
      - --
-     - --
-     - --
-     - --
-     - --
-     - ``r37_clean_make_signoff.rst``
+     - ``r39_clean_make_signoff.rst``

@@ -101,4 +101,5 @@ pass the guides and start routing (stopped by hand in its first pass).
 ``c21b8f0`` therefore removes every balance buffer that drives nothing
 after each round and keeps the incremental route at the end of the stage,
 and R38 was stopped at 20:28 UTC in the tile's flow. R39 is the same
-command from a clean clone of ``c21b8f0``, from 20:28 UTC.
+command from a clean clone of ``c21b8f0``, from 20:28 UTC
+(``r39_clean_make_signoff.rst``).

@@ -37,17 +37,21 @@ with 28 checks passed and one failed, clocks (port skew 72.8 ps against
 47.05 ps at SS on the start registers of four ring slices, and clock-pin
 slew 67.0 ps against 60 ps at TT on two tile feed registers). No release
 has been made.** The flow now balances port registers and clock slew at
-the global route stage, on an estimate that read R29's late leaf within
-1 ps of its routed arrival; on R29's placement it held every port
-register within 29.6 ps of the mean and the worst clock pin at 63.7 ps at
-SS on that estimate (R34, trial 3). R37, `make signoff
-SIGNOFF_FLAGS=--record` from a clean checkout of `a52a052`, signed off the
-tile again and reproduced that global route, but its detailed route
-stopped at once on three balance buffers left driving nothing
-(DRT-0222), which `c21b8f0` removes. R39, the same command from a clean
-checkout of `c21b8f0`, was under way when this was written
-(runs/r37_clean_make_signoff.rst); no full run has yet carried the change
-to sign-off.
+the global route stage. R39, `make signoff SIGNOFF_FLAGS=--record` from a
+clean checkout of `c21b8f0`, signed off the tile again (and its `signoff
+run --release` passed), and routed the top clean with every port register
+within -37.3 / +45.9 ps of the mean at SS and the worst register clock pin
+at 56.6 ps at TT after the timing round, both inside sign-off's limits.
+Its leakage stage, which reads the port budgets as sign-off does, then
+found a setup miss of 9.3 ps (`col_valid` into a ring slice's ingress
+clock gate) that the timing round had read as +7.3 ps: that round picked
+the port budgets' reference pin before reading the wires (review row
+R22). `4f1f5bc` reads the parasitics first in the timing and clock
+rounds. R40, R39's checkout moved to `4f1f5bc` and started again, kept
+every stage up to the top's ECO round by content; its timing round and
+leakage stage both read +7.3 ps of setup and +6.7 ps of hold, and it was
+in the top's leakage stage when this was written
+(runs/r39_clean_make_signoff.rst).
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -79,7 +83,7 @@ to sign-off.
 ## Status
 
 Closed:
-- Specification, interface, review table (rows R1 to R21) and the notes for
+- Specification, interface, review table (rows R1 to R22) and the notes for
   chip integration (doc/integration.rst, with R29's figures, which `make
   integration-figures` writes from a finished build).
 - RTL of both levels at full size, four window engines, frozen at commit
@@ -134,8 +138,20 @@ Open:
   R29's placement (R34, trial 3): port registers within 29.6 ps, worst
   clock pin 63.7 ps at SS, setup -39.7 ps and hold -19.7 ps on that
   estimate, which the later stages repair on extracted wires. The clock
-  round acts only 1 ps inside sign-off's limits. R39 carries all of it;
-  its result is not in this commit.
+  round acts only 1 ps inside sign-off's limits. R39 carried all of it:
+  its routed top has every port register within 45.9 ps of the mean at SS
+  and no register clock pin over 56.6 ps at TT after the timing round;
+  sign-off's verdict waits on R40.
+- The ECO round and the reports of the detailed route and final stages
+  still read the constraints before the parasitics, so their port paths
+  are judged from a reference pin picked without wires (review row R22);
+  the timing round after the ECO round reads them as sign-off does.
+- At the global route stage, the closing incremental global route reads
+  setup and clock slew worse than a full global route of the same
+  database (R37's: -39.7 against -12.5 ps; R39's slowest leaf: 72.7
+  against 57.5 ps at SS), and the repair inside the stage sees its changed
+  nets on the placement estimate; why the incremental route reads worse
+  was not traced.
 - The ECO round's incremental route stopped on a kept pin without an
   access point (DRT-1231) in every run of the top from R19 to R29, and
   every signal net was then routed again; the timing round by Vt flavour
