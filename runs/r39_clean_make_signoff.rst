@@ -209,3 +209,32 @@ placement estimate until the closing route (repair_timing ended at
 +0.156 ps in R39), which accounts for the gap between its last figure and
 the report. Why the incremental route reads worse than a full one was not
 traced. The detailed route follows the incremental route's guides.
+
+The tile's stages were all kept, and its sign-off ran again beside the
+top's flow: ``SIGNOFF PASS eid_tile: 27 passed``, the same figures.
+
+Leakage recovery at the top ran its eight rounds in 58.8 minutes, and the
+slew take-back then moved ten drivers one flavour faster to bring 52 pins
+back under 320 ps at SS::
+
+  leakage recovery: 67691 candidates, 1106 clock drivers kept, flavours before R 36818 L 23532 SL 8447
+  leakage recovery: before, leakage at TT 129.59 uW in standard cells, 1546.80 uW in macros
+  leakage recovery: round 8, threshold  28 ps:     5 moved up, 9135 taken back, setup 7.3 ps, hold 7.1 ps, 58.3 minutes
+  slew take-back: pass 1, 52 pins over at ss_func, 10 drivers one flavour faster
+  leakage recovery: flavours after R 57480 L 6481 SL 4836
+  leakage recovery: after, func  setup 7.3 ps (TNS 0.0) at SS, hold 7.1 ps (TNS 0.0) at FF
+  leakage recovery: after, shift setup 9066.3 ps (TNS 0.0) at SS, hold 8.3 ps (TNS 0.0) at FF
+  leakage recovery: after, leakage at TT 62.14 uW in standard cells, 1546.80 uW in macros
+
+These are the stage's own figures; the leakage table from sign-off's power
+check before and after recovery is for the end of the run. The clock round
+(257 s) measured the recovered top as sign-off does and changed nothing,
+so nothing was routed::
+
+  clock eco: worst port register gen_quad\[0\].u_merge_quad.west_wins\[2\]$_DFF_P_ at +45.9 ps from the mean (limit 47.1)
+  clock eco: every port register within the limit, no register clock pin over 60.0 ps at TT
+
+Stage times of R40 (seconds): timing round 96, leakage 3,553, clock round
+257, final 201. The top's sign-off and the own checks started at about
+01:54 UTC; their verdict was not in when this was written.
+

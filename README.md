@@ -49,9 +49,13 @@ the port budgets' reference pin before reading the wires (review row
 R22). `4f1f5bc` reads the parasitics first in the timing and clock
 rounds. R40, R39's checkout moved to `4f1f5bc` and started again, kept
 every stage up to the top's ECO round by content; its timing round and
-leakage stage both read +7.3 ps of setup and +6.7 ps of hold, and it was
-in the top's leakage stage when this was written
-(runs/r39_clean_make_signoff.rst).
+leakage stage both read +7.3 ps of setup and +6.7 ps of hold; after
+recovery the top had +7.3 ps of setup at SS and +7.1 ps of hold at FF in
+both modes, 62.1 uW of leakage at TT in its own cells (129.6 before, the
+stage's figures), and the clock round found every port register within
+45.9 ps of the mean and no clock pin over 60 ps at TT, so it changed
+nothing. The top's sign-off had started and not ended when this was
+written (runs/r39_clean_make_signoff.rst).
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -99,8 +103,10 @@ Closed:
   netlists (`make check-scan`).
 - The outline is held fixed from the specification's outline table, and
   both levels are at their locked die-area caps.
-- The tile: `SIGNOFF PASS` from a clean checkout in R29, R25, R22 and R20,
-  after leakage recovery.
+- The tile: `SIGNOFF PASS` from a clean checkout in R39, R37, R29, R25,
+  R22 and R20, after leakage recovery, and `signoff run --release` passed
+  on R39's tile (28 passed, its recorded figures equal to
+  `runs/signoff.csv`).
 - The units' places at the top: the APB slave at the west end and each
   pair merge under its tile pair, held by anchors that move their
   registers before the chains are stitched (R27). R29's placement has all
@@ -141,7 +147,8 @@ Open:
   round acts only 1 ps inside sign-off's limits. R39 carried all of it:
   its routed top has every port register within 45.9 ps of the mean at SS
   and no register clock pin over 56.6 ps at TT after the timing round;
-  sign-off's verdict waits on R40.
+  after recovery the clock round found nothing to change; sign-off's
+  verdict waits on R40.
 - The ECO round and the reports of the detailed route and final stages
   still read the constraints before the parasitics, so their port paths
   are judged from a reference pin picked without wires (review row R22);
