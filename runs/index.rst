@@ -412,11 +412,11 @@ view and are estimates.
      - ``r39_clean_make_signoff.rst``
    * - R40
      - top
-     - R39's checkout moved to ``4f1f5bc`` (timing and clock rounds read parasitics before the constraints) and started again; stages up to the ECO round kept by content; timing round +7.3 / +6.7 ps, equal to the leakage stage's reading; after recovery +7.3 / +7.1 ps, port registers within 45.9 ps, and the clock round changed nothing; the top's sign-off under way when this was written
-     - +7.3 after the timing round
+     - R39's checkout moved to ``4f1f5bc`` (timing and clock rounds read parasitics before the constraints) and started again; stages up to the ECO round kept by content; timing round +7.3 / +6.7 ps, equal to the leakage stage's reading; after recovery +7.3 / +7.1 ps, port registers within 45.9 ps, and the clock round changed nothing; ``SIGNOFF PASS`` at both levels (tile 27, top 29 passed) and the own checks pass
+     - +7.3 at sign-off
      - 0
-     - +6.7
+     - +7.1
      - 0
-     - --
-     - --
+     - clean
+     - 9,386.1
      - ``r39_clean_make_signoff.rst``

@@ -235,6 +235,19 @@ so nothing was routed::
   clock eco: every port register within the limit, no register clock pin over 60.0 ps at TT
 
 Stage times of R40 (seconds): timing round 96, leakage 3,553, clock round
-257, final 201. The top's sign-off and the own checks started at about
-01:54 UTC; their verdict was not in when this was written.
+257, final 201. The top's sign-off (3,699 s for its longest check,
+routing) and the own checks started at about 01:54 UTC::
+
+  SIGNOFF PASS eid_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS eid_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+  figures: ... synth_cells=49747 die_area_um2=1.3483e+05 cell_area_um2=9386.1 power_mw=126.19
+           setup_slack_ns=0.007333 hold_slack_ns=0.007147 timed_endpoints=38436 latency_margin_cycles=4
+
+The own checks all passed (scan, reset, Vt shares, flat timing, floorplan).
+Vt shares by ``make check-vt``: tile RVT 95.0%, SLVT 0.6% of 22,985; the
+top's own cells RVT 83.6%, SLVT 7.0% of 68,797; the block RVT 91.9%,
+SLVT 2.4% of 252,677. Flat timing of the top with its eight tiles: setup
++7.3 ps at SS, hold +6.2 ps at FF in both modes. ``make handoff``, sign-off's
+power check before recovery at the top, the integration figures, the
+pictures and the release runs were still to run when this was written.
 

@@ -17,17 +17,17 @@ eid_tile,wire_length_um,131863
 eid_top,bench_crossing_interval_cycles,26
 eid_top,bench_engines,4
 eid_top,bench_latency_cycles,48
-eid_top,cell_area_um2,9377.04
+eid_top,cell_area_um2,9386.06
 eid_top,core_area_um2,133680
 eid_top,die_area_um2,134834
 eid_top,excepted_endpoints,1532
 eid_top,exceptions,18
-eid_top,hold_slack_ns,0.00831
+eid_top,hold_slack_ns,0.007147
 eid_top,latency_margin_cycles,4
 eid_top,max_delays_ns,10.941
 eid_top,period_ns,0.941
-eid_top,power_mw,126.043
-eid_top,setup_slack_ns,0.007046
+eid_top,power_mw,126.191
+eid_top,setup_slack_ns,0.007333
 eid_top,synth_cells,49747
 eid_top,timed_endpoints,38436
-eid_top,wire_length_um,1.20273e+06
+eid_top,wire_length_um,1.20501e+06

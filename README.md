@@ -32,11 +32,14 @@ ended were kept by their inputs' content. Figures that rest on the
 typical-only SRAM model are estimates. The design is signed off only by a
 `SIGNOFF PASS` of the `signoff` command at both levels.
 
-**The tile is signed off. The top is not: R29's top gives `SIGNOFF FAIL`
-with 28 checks passed and one failed, clocks (port skew 72.8 ps against
-47.05 ps at SS on the start registers of four ring slices, and clock-pin
-slew 67.0 ps against 60 ps at TT on two tile feed registers). No release
-has been made.** The flow now balances port registers and clock slew at
+**Both levels are signed off by R40 (R39's checkout at `4f1f5bc`, see
+below): `SIGNOFF PASS eid_tile: 27 passed` and `SIGNOFF PASS eid_top: 29
+passed`, with the five own checks passing. The table below still holds
+R29's figures, in which the top failed the clocks check; R40's top gives
+setup +7.3 ps, hold +7.1 ps, 38,436 timed endpoints, power 126.2 mW and
+9,386.1 um2 of cells (`runs/signoff.csv`), flat timing +7.3 / +6.2 ps,
+and Vt shares of 83.6% RVT and 7.0% SLVT in the top's own cells and 91.9%
+and 2.4% in the block. No release has been made.** The flow now balances port registers and clock slew at
 the global route stage. R39, `make signoff SIGNOFF_FLAGS=--record` from a
 clean checkout of `c21b8f0`, signed off the tile again (and its `signoff
 run --release` passed), and routed the top clean with every port register
@@ -54,8 +57,8 @@ recovery the top had +7.3 ps of setup at SS and +7.1 ps of hold at FF in
 both modes, 62.1 uW of leakage at TT in its own cells (129.6 before, the
 stage's figures), and the clock round found every port register within
 45.9 ps of the mean and no clock pin over 60 ps at TT, so it changed
-nothing. The top's sign-off had started and not ended when this was
-written (runs/r39_clean_make_signoff.rst).
+nothing. The top's sign-off then gave `SIGNOFF PASS` at 02:55 UTC
+(runs/r39_clean_make_signoff.rst).
 
 | target | limit | measured | run |
 |---|---|---|---|
