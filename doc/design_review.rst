@@ -275,8 +275,8 @@ run and passed is kept in the README's list of what is open.
        R39, a clean run carrying it, routed the top clean: port registers
        within -37.3 / +45.9 ps of the mean at SS and the worst clock pin
        at 56.6 ps at TT after the timing round, measured as sign-off
-       measures them; its sign-off is in R40, which had not ended when
-       this was written.
+       measures them; R40 carried it to ``SIGNOFF PASS`` at the top
+       (clocks 16 of 16 items passed).
    * - R22
      - high
      - The SDC counts each port budget from the register clock pin nearest
@@ -294,4 +294,4 @@ run and passed is kept in the README's list of what is open.
        round.
      - R40: the timing round and the leakage stage, which reads its modes
        as sign-off does, both read +7.3 ps of setup and +6.7 ps of hold.
-       Sign-off of R40 had not ended when this was written.
+       R40's top then gave ``SIGNOFF PASS`` with +7.3 ps of setup.
