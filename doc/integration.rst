@@ -10,18 +10,18 @@ merge fills the south band. Columns enter on the north edge and candidates
 leave on the south edge. Ports and registers are defined in Russellite-EID
 interface, and the constraints in Russellite-EID timing constraints.
 
-Figures come from run R29 (``make signoff`` from a clean checkout of commit
-``553a745``), read from its final database and parasitics or from its
-sign-off reports by ``make integration-figures``, which also writes them
-to Russellite-EID integration figures of R29. R29's top is not signed off
-(Open items). Figures that rest on the SRAM's typical-only timing model
-are marked as estimates. The outline is held fixed in the flow
-(Russellite-EID specification, Floorplan), so later runs keep it.
+Figures come from run R40 (``make signoff`` at commit ``4f1f5bc``), in
+which both levels are signed off. They are read from its final database
+and parasitics or from its sign-off reports by ``make
+integration-figures``, which also writes them to Russellite-EID
+integration figures of R40. Figures that rest on the SRAM's typical-only
+timing model are marked as estimates. The outline is held fixed in the
+flow (Russellite-EID specification, Floorplan), so later runs keep it.
 
 Outline
 -------
 
-.. table:: Outline (R29)
+.. table:: Outline (R40)
 
    ============  =================  =================  ===================================================
    level         die (um)           core (um)          placed at
@@ -46,7 +46,7 @@ on a 0.096 um pitch, bit 0 westmost on the north and south edges and
 northmost on the west and east edges. The block has 834 signal pins. Its
 supply pins are the M9 straps (Supply grid and bumps).
 
-.. table:: Signal pins (R29)
+.. table:: Signal pins (R40)
 
    ========================================  ====  =====  =====  =======================
    ports                                     pins  edge   layer  span (um)
@@ -68,7 +68,7 @@ The column pins of ring ``r`` sit above that ring's SRAM as one group of 20
 pins over 1.824 um, ``col_long[10r+9:10r]`` followed by
 ``col_short[10r+9:10r]``.
 
-.. table:: West end of each ring's column pins (R29)
+.. table:: West end of each ring's column pins (R40)
 
    ======  =======  =======  =======  =======  =======  =======
    ring    0        1        2        3        4        5
@@ -91,10 +91,11 @@ The top's supply pins are its M9 straps, VDD and VSS, from run R20 on. The
 M8 and M9 straps cover the whole die, and the chip's bump pads are meant to
 land on the M9 straps of their own net.
 Each net's straps repeat every 6 um, with VSS and VDD alternating 3 um apart.
-M9 runs from y = 2.7 to 145.3 um and M8 from x = 2.3 to 922.3 um. Stacked
-vias join the mesh to the tiles' M6 supply pins and the SRAMs' M4 pins.
+M9 runs from y = 0.53 to 145.54 um and M8 from x = 2.27 to 922.34 um.
+Stacked vias join the mesh to the tiles' M6 supply pins and the SRAMs' M4
+pins.
 
-.. table:: Top supply straps (R29)
+.. table:: Top supply straps (R40)
 
    =====  ==========  ==========  =========================================================  ===============================================================
    layer  direction   width (um)  VSS                                                        VDD
@@ -114,7 +115,7 @@ VDD and 624 on VSS (``signoff/eid_top.power.toml``). If the chip's bump map
 differs, the points must be written again by ``flow/power_sources.py`` from
 the new map, and the drop checked again.
 
-.. table:: Static IR drop per rail (R29, estimates)
+.. table:: Static IR drop per rail (R40, estimates)
 
    ====  =================================  ==============  ==============
    rail  top, limit 2%                      tile, limit 1%  both, limit 3%
@@ -126,9 +127,9 @@ the new map, and the drop checked again.
 The drop is static, at TT and 0.7 V, with the power of the sign-off
 workload. The worst points of the top and of a tile lie in different places,
 so the sum is an upper bound. The drop in the bumps, the package and the
-chip's own supply is not in these figures. The block draws 126.0 mW at TT
-(estimate), about 180 mA per rail or 2 mA a bump. The twelve SRAMs take
-3.0 mW each in that analysis (the specification's figure) and stand side
+chip's own supply is not in these figures. The block draws 126.2 mW at TT
+in R40 (estimate), about 180 mA per rail or 2 mA a bump. The twelve SRAMs
+take 3.0 mW each in that analysis (the specification's figure) and stand side
 by side at x = 363 to 560 um, so the bumps over the SRAM row carry the most
 current.
 
@@ -145,31 +146,33 @@ derate.
 
 Insertion delay is the rising arrival from the clock pin, taken midway
 between the early and the late arrival with the SDC's derates, as the
-sign-off clock figures take it. We measured it in OpenROAD on R29's final
-database and parasitics, one corner a session, and the top-register figures
-equal sign-off's own. Tile flops count the tile's clock pin plus its view's
-insertion (208.6 to 269.5 ps at SS, 154.8 to 199.6 ps at TT, 123.4 to
-160.2 ps at FF), with the view's midpoint for the mean.
+sign-off clock figures take it. We measured it in OpenROAD on R40's final
+database and parasitics, one corner a session, and the means of the top's
+registers equal sign-off's own. Tile flops count the tile's clock pin plus
+its view's insertion (208.6 to 269.5 ps at SS, 154.8 to 199.6 ps at TT,
+123.4 to 160.2 ps at FF), with the view's midpoint for the mean.
 
-.. table:: Clock insertion delay, min / mean / max (ps, R29)
+.. table:: Clock insertion delay, min / mean / max (ps, R40)
 
    ==============================  =======  =====================  =====================  =====================
    sinks                           count    SS                     TT                     FF
    ==============================  =======  =====================  =====================  =====================
-   ``clk``, top registers          6,931    595.9 / 650.0 / 771.5  440.1 / 489.9 / 597.2  352.3 / 399.2 / 497.9
-   ``clk``, tile flops             8 tiles  617.4 / 656.3 / 694.9  467.3 / 497.6 / 526.8  380.4 / 406.5 / 431.2
-   ``clk``, tile clock pins        8        408.8 / 417.2 / 425.4  312.5 / 320.4 / 327.3  257.0 / 264.7 / 271.0
-   ``clk``, SRAM pins (estimates)  12       659.4 / 705.1 / 723.2  495.2 / 534.8 / 552.4  402.3 / 438.7 / 455.3
-   ``pclk``, registers             682      205.3 / 216.5 / 232.1  148.4 / 156.7 / 168.0  117.2 / 123.8 / 132.7
+   ``clk``, top registers          6,931    619.7 / 664.2 / 776.5  457.0 / 499.0 / 599.5  365.5 / 405.6 / 498.5
+   ``clk``, tile flops             8 tiles  602.8 / 656.5 / 709.5  452.7 / 496.9 / 540.3  366.8 / 405.4 / 443.4
+   ``clk``, tile clock pins        8        394.2 / 417.5 / 440.0  297.9 / 319.8 / 340.7  243.4 / 263.6 / 283.1
+   ``clk``, SRAM pins (estimates)  12       685.3 / 713.8 / 732.9  515.5 / 540.0 / 557.9  419.4 / 441.8 / 458.5
+   ``pclk``, registers             682      205.9 / 217.2 / 233.0  148.8 / 157.1 / 168.6  117.5 / 124.1 / 133.2
    ==============================  =======  =====================  =====================  =====================
 
 The chip's clock tree should treat each clock pin as a sink with the mean
-insertion delay of the top's registers, 650.0 ps for ``clk`` and 216.5 ps
-for ``pclk`` at SS in R29. That mean is also the reference of the port
+insertion delay of the top's registers, 664.2 ps for ``clk`` and 217.2 ps
+for ``pclk`` at SS in R40. That mean is also the reference of the port
 budgets, so the chip's flops on the column, candidate and APB interfaces
-must be balanced against it. Sign-off keeps every port register within
-47.05 ps of the mean. In R29 four registers miss, the start registers of
-ring slices 2 to 5 at 72.8 ps (Open items).
+must be balanced against it. Sign-off keeps every ``clk`` port register
+within 47.05 ps of the mean (5% of the period). In R40 all 739 are within
+it at every corner, and the latest at SS is
+``gen_quad[0].u_merge_quad.west_wins[2]`` at 45.9 ps after the mean. The
+382 ``pclk`` port registers are within 15.8 ps of their mean at SS.
 
 Port budgets
 ------------
@@ -184,33 +187,50 @@ only until that edge, and the chip's path from the pin must cover its own
 capture flop's hold. Inputs, clock ports included, are timed with a
 ``BUFx4_ASAP7_75t_R`` driver and outputs with 10 fF.
 
-.. table:: Port budgets, max / min, and R29 slack, setup at SS / hold at FF (ps)
+.. table:: Port budgets, max / min, and R40 slack, setup at SS / hold at FF (ps)
 
    ==================  ========  ===============  ===============  ================
    ports               clock     func             shift            slack, SS / FF
    ==================  ========  ===============  ===============  ================
-   ``col_*``           ``clk``   425 / 0          4000 / 0         +14.9 / +14.4
-   ``cand_*``          ``clk``   470 / 0          4000 / 0         +184.9 / +47.2
-   ``scan_in[15:0]``   ``clk``   376.4 / 0        4000 / 0         +135.1 / +21.5
-   ``scan_out[15:0]``  ``clk``   376.4 / 0        4000 / 0         +54.0 / +60.3
-   ``apb_*`` inputs    ``pclk``  4000 / 0         4000 / 0         +888.6 / +20.0
-   ``apb_*`` outputs   ``pclk``  4000 / 0         4000 / 0         +888.6 / +83.3
-   ``scan_in[16]``     ``pclk``  4000 / 0         4000 / 0         +5738.5 / +43.3
-   ``scan_out[16]``    ``pclk``  4000 / 0         4000 / 0         +4779.9 / +529.0
-   ``rst_n``           ``clk``   941 / no hold    10000 / no hold  +177.5 / --
-   ``presetn``         ``pclk``  10000 / no hold  10000 / no hold  +9708.9 / --
+   ``col_*``           ``clk``   425 / 0          4000 / 0         +34.3 / +20.5
+   ``cand_*``          ``clk``   470 / 0          4000 / 0         +211.3 / +44.9
+   ``scan_in[15:0]``   ``clk``   376.4 / 0        4000 / 0         +130.2 / +22.2
+   ``scan_out[15:0]``  ``clk``   376.4 / 0        4000 / 0         +63.4 / +64.0
+   ``apb_*`` inputs    ``pclk``  4000 / 0         4000 / 0         +873.6 / +17.3
+   ``apb_*`` outputs   ``pclk``  4000 / 0         4000 / 0         +873.6 / +82.5
+   ``scan_in[16]``     ``pclk``  4000 / 0         4000 / 0         +5742.2 / +41.1
+   ``scan_out[16]``    ``pclk``  4000 / 0         4000 / 0         +4772.8 / +529.7
+   ``rst_n``           ``clk``   941 / no hold    10000 / no hold  +180.0 / --
+   ``presetn``         ``pclk``  10000 / no hold  10000 / no hold  +9711.0 / --
    ``scan_en``         --        held at 0        held at 1        not timed
    ==================  ========  ===============  ===============  ================
 
 We measured the slack in func mode with ``constraints/eid_top.func.sdc`` on
-R29's final database and parasitics, setup at SS and hold at FF.
+R40's final database and parasitics, setup at SS and hold at FF.
 ``apb_prdata``, ``apb_pready`` and ``apb_pslverr`` follow ``apb_paddr`` and
 the APB control inputs through logic in the access phase, so the chip's APB
 paths in and out share one ``pclk`` period. The worst of them,
-``apb_paddr[10]`` to ``apb_prdata[3]``, gives the +888.6 ps above. R29's
-flat timing of the top with its eight tiles, which counts from the mean
-over the tiles' flops as well, passes with +3.2 ps of setup at SS and
-+8.3 ps of hold at FF.
+``apb_paddr[10]`` to ``apb_prdata[3]``, gives the +873.6 ps above.
+
+The stand-alone SDCs that ``make handoff`` writes carry the same budgets,
+with the reference register named outright. It is picked near the mean at
+SS and FF together, so it need not be the register that sign-off picks at
+each corner. In R40's func SDC it is ``gen_tile[4].cfg_data[11]`` for
+``clk`` and ``u_apb_slave.g_ll[10].threshold[9]`` for ``pclk``.
+
+We timed the top from the hand-off views alone in OpenSTA, one corner a
+session (``runs/r41_handoff_timing.tcl``): the netlist, the SPEF, the
+tile's Liberty view, the SRAM's model and the stand-alone SDC. In func
+mode it gives the sign-off slacks of R40 at SS (setup +7.3 ps, hold
++17.8 ps) and the same hold at TT and FF (+14.5 and +7.1 ps). Setup at TT
+and FF reads 3.2 and 3.5 ps better than sign-off's, because the fixed
+reference register arrives a little after the mean at those corners.
+
+R40's flat timing of the top with its eight tiles passes with +7.3 ps of
+setup at SS and +6.2 ps of hold at FF, the worst of both modes. It counts
+the budgets from the same reference registers as sign-off. Its worst hold
+path runs from tile 3's ``cand_ll[32]`` into pair merge 1, a boundary path
+that sign-off times through the tile's view.
 
 Resets
 ------
@@ -235,12 +255,12 @@ synchronous one. The outputs therefore clear on clock edges, not at once.
   10 ns) with both clocks running. This covers both synchronizers, the
   cross-domain ones and the clearing of both handshakes (Russellite-EID
   interface, Clocks and resets). The bench case ``test=reset_min`` passed in
-  R29's sign-off run.
+  R40's sign-off, on the RTL and on the synthesized and final netlists.
 * The resets can be asserted and released in any order and at any time
   relative to traffic. ``cand_*`` are zero from the fourth ``clk`` cycle
   after ``rst_n`` falls.
-* R29's final netlists leave reset correctly from all-X and from random
-  starts (``make check-reset``, 27 cases at the top).
+* R40's final netlists leave reset correctly from all-X and from random
+  starts (``make check-reset``, 27 cases at the top and 12 at the tile).
 * ``rst_n`` alone keeps the SRAM contents and reloads the committed
   configuration. ``presetn`` alone returns the registers and the committed
   copy to their reset values while crossings go on with the active set, so
@@ -255,7 +275,7 @@ first stages of the synchronizers (four in ``clk``, thirteen in ``pclk``)
 are on no chain. The flops are stitched by location at layout, and each
 build has its own order, listed in ``build/eid_top/scan_chains.txt``.
 
-.. table:: Scan chains (R29)
+.. table:: Scan chains (R40)
 
    =========  ========  ===============  ===========================  ===============
    chain      clock     flops            route                        at ``scan_out``
@@ -281,24 +301,32 @@ longest chain sets the shift time, 5,528 cycles or 55.3 us a load at
 
 The shift mode (``constraints/eid_top.shift.sdc``) holds ``scan_en`` at 1,
 runs both clocks at 10 ns, still unrelated, and gives every port 4000 ps
-either way. Chain 16 needs its shift clock on ``pclk``. In shift, R29 has
-+5,035.3 ps of setup slack at SS (from ``apb_paddr[10]`` into an APB
-clock gate's enable) and +8.3 ps of hold at FF.
+either way. Chain 16 needs its shift clock on ``pclk``. In shift, R40 has
++5,022.4 ps of setup slack at SS into registers (from ``apb_paddr[10]``
+into an APB clock gate's enable) and +7.1 ps of hold at FF. The APB path
+through to ``apb_prdata[3]`` keeps its func slack of +873.6 ps, because
+its budgets are the same in both modes.
 
 * ``scan_en`` is held constant in both modes, and no mode times its change.
   It must settle before the first shift edge and before a capture edge.
   Capture at speed is not a signed-off mode.
 * Every clock gate takes its test enable from ``scan_en``, which clocks every
   flop in shift.
-* ``make check-scan`` shifted 128 random bits through all 17 chains of R29's
-  final netlist, with both clocks on one 100 MHz source, both resets held
+* OpenSTA with the kit's Liberty passes no rising edge through
+  ``ICGx1_ASAP7_75t_R`` while its enable or test enable is held at 1, so
+  with the shift SDC every register behind a clock gate goes untimed there.
+  The hand-off views then read +25.7 ps of hold at SS and +8.3 ps at FF in
+  shift, where sign-off, which times those registers, reads +17.8 and
+  +7.1 ps. The chip's shift timing must use a gate model that passes the
+  clock with the enable held.
+* ``make check-scan`` shifted 128 random bits through all 17 chains of R40's
+  final netlists, with both clocks on one 100 MHz source, both resets held
   low and every other input at 0. All chains passed with the resets
   asserted.
 * ``scan_en`` does not block the SRAMs' chip and write enables
   (``rtl/eid_ring_slice.sv``). Shifting can therefore write table words at
-  random addresses, and the shift simulation shows the SRAM models enabled.
-  After any scan test the chip must reset the block and load the tables
-  again.
+  random addresses. After any scan test the chip must reset the block and
+  load the tables again.
 
 Configuration and table load
 ----------------------------
@@ -360,52 +388,61 @@ Estimates
 ---------
 
 The SRAM's Liberty model is typical only, and its cell delays take a 10%
-derate instead of 5%. These figures of R29 rest on it and are estimates:
+derate instead of 5%. These figures of R40 rest on it and are estimates:
 
 * all timing into and out of the SRAMs, and the clock arrival at their
   clock pins
-* the power of 126.0 mW at TT, the 3.0 mW of each SRAM, and the leakage of
-  1.60 mW at TT, of which the SRAMs take 1.55 mW
+* the power of 126.2 mW at TT and the 3.0 mW of each SRAM
+* the top's leakage of 1.64 mW at TT, of which the SRAMs take 1.55 mW and
+  the top's own standard cells 91.5 uW
 * the IR drop of 1.42% on VDD and 1.48% on VSS, whose worst points are at
   the SRAMs
 
-Sign-off figures of R29
+The top's leakage leaves out the tiles, because the tile's view carries
+none. With each tile's own 9.0 uW, the block leaks 1.71 mW at TT.
+
+Sign-off figures of R40
 -----------------------
 
-From the sign-off reports of R29. The top of R29 is not signed off
-(clocks, Open items); its other checks pass.
+Both levels are signed off in R40, ``SIGNOFF PASS eid_tile: 27 passed``
+and ``SIGNOFF PASS eid_top: 29 passed``. The table is taken from the two
+sign-off reports.
 
-.. table:: Sign-off figures (R29; the top's rest on the SRAM's typical-only model and are estimates)
+.. table:: Sign-off figures (R40; the top's rest on the SRAM's typical-only model and are estimates)
 
    ===================================  ========================  ==========================
    figure                               ``eid_tile``              ``eid_top``
    ===================================  ========================  ==========================
-   verdict (failed checks)              PASS                      FAIL (clocks)
-   setup slack at SS, both modes        +20.1 ps                  +7.0 ps
-   hold slack at FF, both modes         +11.8 ps                  +8.3 ps
-   port skew against the mean, ``clk``  38.2 ps (limit 47.1 ps)   72.8 ps (limit 47.1 ps)
-   ``clk`` mean arrival, SS / TT / FF   251.2 / 183.3 / 145.8 ps  650.0 / 489.9 / 399.2 ps
-   ``pclk`` mean arrival, SS / TT / FF  --                        216.5 / 156.7 / 123.8 ps
+   verdict (failed checks)              PASS                      PASS
+   setup slack at SS, both modes        +20.1 ps                  +7.3 ps
+   hold slack at FF, both modes         +11.8 ps                  +7.1 ps
+   port skew against the mean, ``clk``  38.2 ps (limit 47.1 ps)   45.9 ps (limit 47.1 ps)
+   ``clk`` mean arrival, SS / TT / FF   251.2 / 183.3 / 145.8 ps  664.2 / 499.0 / 405.6 ps
+   ``pclk`` mean arrival, SS / TT / FF  --                        217.2 / 157.1 / 124.1 ps
    static IR drop, worst rail           0.30% (2.1 mV)            1.48% (10.4 mV)
-   power at TT, sign-off workload       6.09 mW                   126.0 mW (macros 120.5 mW)
-   leakage at TT                        9.0 uW                    1.60 mW
-   placed standard cells                22,985                    68,730
+   power at TT, sign-off workload       6.09 mW                   126.2 mW (macros 120.5 mW)
+   leakage at TT                        9.0 uW                    1.64 mW
+   placed standard cells                22,985                    68,797
    ===================================  ========================  ==========================
 
-The chip's clock tree should treat each clock pin as a sink with the top's
-mean register arrival of this table, 650.0 ps for ``clk`` and 216.5 ps for
-``pclk`` at SS, which is also the reference of the port budgets.
+The worst register clock-pin slew of the top is 56.2 ps at TT, at
+``gen_ring[5].u_ring_slice.start_q``, against a limit of 60 ps. The tile's
+is 19.7 ps.
+
+The project's own checks also pass on R40's final netlists and databases:
+scan shift, reset simulation, Vt shares, flat timing and the floorplan
+rules. The Vt shares after leakage recovery are:
+
+* the tile, RVT 95.0% and SLVT 0.6% of 22,985 cells
+* the top's own cells, RVT 83.6%, LVT 9.4% and SLVT 7.0% of 68,797
+* the block (the top and eight tiles), RVT 91.9% and SLVT 2.4% of 252,677
 
 Open items
 ----------
 
-These items of the README and ``signoff/pending`` change what the chip sees.
+Two items of the README's open list change what the chip sees.
 
-* The top is not signed off (README, Targets). R29 fails one sign-off
-  check, clocks: the start registers of ring slices 2 to 5 are clocked
-  72.8 ps after the mean at SS against 47.05 ps, and two tile feed
-  registers see 67.0 ps of clock slew at TT against 60 ps. The clock
-  round after leakage recovery moves those registers to a leaf near the
-  mean and splits the slewed leaf; its figures replace R29's once a run
-  with it signs off. The pins do not move.
 * Scan shift writes the SRAMs (Scan). Reload the tables after any scan test.
+* Sign-off's DRC ran the deck on a sample of windows, 279 of the top's
+  1,395 and 36 of the tile's 66. The rest of the die was not run through
+  the deck.

@@ -930,3 +930,22 @@ Changes after the freeze:
   apart; that is an argument, not a proof, and the survivor is listed in
   the run record.
 
+
+Release 1.0
+-----------
+
+Release 1.0 is the RTL, constraints, flow and sign-off configuration of
+commit ``ece76f4``, at four engines. Run R40 built and signed off both
+levels from it, and the release runs are recorded beside it.
+
+* ``eid_tile``: 22,985 placed cells, of which 4,831 are flops, on the
+  outline above, routed on M2 to M6. Its seven scan chains of 690 or 691
+  flops run through all eight tiles.
+* ``eid_top``: 68,797 placed standard cells, of which 7,613 are registers,
+  with the twelve SRAMs and the eight tiles, routed on M2 to M7 under the
+  M8 and M9 supply mesh. Its own ten chains hold 669 to 770 flops.
+* After leakage recovery the tile has 95.0% RVT and 0.6% SLVT cells, the
+  top's own cells 83.6% and 7.0%, and the whole block 91.9% and 2.4%.
+
+The views for chip integration, and the figures that the chip needs, are
+in the integration notes (Russellite-EID integration notes).
