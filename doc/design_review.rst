@@ -247,7 +247,9 @@ run and passed is kept in the README's list of what is open.
        root.
      - Open. ``flow/derate_report.tcl`` on R29's final top, which does not
        carry the change: the worst setup path shares 110.7 ps of clock and
-       the derate costs it 52.4 ps.
+       the derate costs it 52.4 ps. On R40's final top, the released one:
+       the worst setup path shares 134.9 ps and the derate costs it
+       44.3 ps, and 56.4 ps on the worst SRAM address path.
    * - R21
      - high
      - The flow never measured port skew or clock-pin slew at TT, which
@@ -265,7 +267,8 @@ run and passed is kept in the README's list of what is open.
        each change. A clock round after recovery measures the routed top
        and routes only what it changed (specification, Clock
        distribution).
-     - Open. R31: the round after recovery moved five registers and split
+     - Closed by R40 and the release run on its databases. R31: the round
+       after recovery moved five registers and split
        the leaf on R29's recovered top, but its route stopped on DRT-1231.
        R32: the clock stage's change alone left +43.8 ps at global route.
        R34, trial 3 on R29's placement: every port register within
@@ -276,7 +279,8 @@ run and passed is kept in the README's list of what is open.
        within -37.3 / +45.9 ps of the mean at SS and the worst clock pin
        at 56.6 ps at TT after the timing round, measured as sign-off
        measures them; R40 carried it to ``SIGNOFF PASS`` at the top
-       (clocks 16 of 16 items passed).
+       (clocks 16 of 16 items passed), and the top's release run passed
+       the same 16 items.
    * - R22
      - high
      - The SDC counts each port budget from the register clock pin nearest

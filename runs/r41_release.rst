@@ -25,8 +25,51 @@ compared the run's figures with ``runs/signoff.csv``, which R40 wrote::
   SIGNOFF PASS eid_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
 
 The top's release run, ``signoff run signoff/eid_top.toml -j 8 --release
---out build/release/eid_top``, started at 03:22 UTC and is still running
-at this commit; every check it has finished so far has passed.
+--out build/release/eid_top``, took 67 minutes beside the tile's and the
+hand-off, and passed every check (time per check left out)::
+
+  N/A   frozen       the configuration freezes nothing
+  N/A   rebuilt      no [[rebuilt]] view is listed
+  PASS  lock         2 of 2 items passed
+  PASS  size         2 of 2 items passed
+  PASS  design       14 of 14 items passed
+  PASS  structure    7 of 7 items passed
+  PASS  equiv        6 of 6 items passed
+  N/A   antenna      the kit has no antenna rules
+  PASS  bench        15 of 15 items passed
+  PASS  coverage     3 of 3 items passed
+  PASS  rtl          6 of 6 items passed
+  PASS  gatesim      22 of 22 items passed
+  PASS  placement    4 of 4 items passed
+  PASS  crossings    10 of 10 items passed
+  PASS  mutants      2 of 2 items passed
+  PASS  lvs          7 of 7 items passed
+  PASS  power        4 of 4 items passed
+  PASS  electrical   13 of 13 items passed
+  PASS  parasitics   3 of 3 items passed
+  PASS  slack        36 of 36 items passed
+  PASS  corners      11 of 11 items passed
+  PASS  grid         7 of 7 items passed
+  PASS  drc          3 of 3 items passed
+          note: the deck ran on 279 of the die's 1395 windows; --seed draws others
+  PASS  ir           2 of 2 items passed
+  PASS  macros       11 of 11 items passed
+  PASS  clocks       16 of 16 items passed
+  PASS  constrained  19 of 19 items passed
+  PASS  exceptions   3 of 3 items passed
+  PASS  sdc          21 of 21 items passed
+  PASS  routing      6 of 6 items passed
+  PASS  levels       1 of 1 items passed
+  PASS  goals        3 of 3 items passed
+  N/A   faults       no [[fault]] is listed for this run
+  PASS  record       19 of 19 items passed
+  figures: ... cell_area_um2=9386.1 power_mw=126.19 setup_slack_ns=0.007333
+           hold_slack_ns=0.007147 timed_endpoints=38436 exceptions=18 latency_margin_cycles=4
+  SIGNOFF PASS eid_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+``signoff/pending`` holds no row, and there is no ``tb/pending``. The mutant
+survivors are those of R40 (tile 3 of 30; top 4 of 30 and 5 of 20), and
+each level's DRC ran on its default sample of windows.
 
 Leakage before and after recovery
 ---------------------------------
@@ -164,11 +207,15 @@ R22), which moves only port paths, and none of these four is one.
 R41
 ---
 
-The tile's stages and the top's floorplan and placement have ended, with
-outputs byte for byte equal to R39's and R40's: the synthesized netlists,
-every tile database from floorplan to final, the tile's netlist, views and
-abstract, and the top's floorplan. The SPEF and GDS differ only in the
-date that they carry. Stage times so far (seconds): tile synthesis 30,
-floorplan 19, placement 111, clock 69, global route 40, detailed route
-1,251 (beside the release runs above); top synthesis 82, floorplan 203,
-placement 1,590.
+The tile's stages and the top's floorplan, placement and clock stage have
+ended, with outputs byte for byte equal to R39's and R40's: the
+synthesized netlists, every tile database from floorplan to final, the
+tile's netlist, views and abstract, and the top's databases. The SPEF and
+GDS differ only in the date that they carry. The tile's sign-off, which
+runs beside the top's flow, gave the same verdict and figures as R40's::
+
+  SIGNOFF PASS eid_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+Stage times so far (seconds): tile synthesis 30, floorplan 19, placement
+111, clock 69, global route 40, detailed route 1,251 (beside the release
+runs above); top synthesis 82, floorplan 203, placement 1,590, clock 426.

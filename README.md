@@ -82,12 +82,25 @@ sign-off.
 
 ## Release 1.0
 
-Release 1.0 is the design of commit `ece76f4`: its RTL, constraints, flow
-and limits are those that R40 built and signed off, and the commits since
-`4f1f5bc` change only documents and records. `make handoff` builds the
-views for chip integration from the signed-off databases
-(doc/integration.rst). The release runs are recorded in
-runs/r41_release.rst.
+Release 1.0 is commit `ece76f4`. Its RTL, constraints, flow and limits
+are those that R40 built and signed off, since the commits after
+`4f1f5bc` change only documents and records and every stage keeps its
+inputs. On R40's databases at `ece76f4`:
+
+- `signoff run --release` passed at both levels, `SIGNOFF PASS eid_tile:
+  28 passed` and `SIGNOFF PASS eid_top: 30 passed`, each with its figures
+  equal to `runs/signoff.csv` by the record check;
+- `make handoff` built the views for chip integration and read every
+  Liberty view and SDC into OpenSTA (36 of 36), and the top timed from
+  the views alone gives sign-off's slacks (doc/integration.rst, Port
+  budgets).
+
+R41 is `make signoff SIGNOFF_FLAGS=--record` from a clean clone of
+`ece76f4`, then `make handoff`. At this commit it has given `SIGNOFF PASS eid_tile: 27 passed`, and
+every stage it has ended, from synthesis to the top's clock stage, has
+the same output byte for byte as R39's and R40's (the SPEF and GDS
+differ only in their date). The release runs and R41 are
+recorded in runs/r41_release.rst.
 
 ## Status
 
@@ -169,7 +182,7 @@ Tools: the `signoff` command (the project's sign-off), Yosys with
 `read_slang`, OpenROAD, OpenSTA, Verilator, Icarus Verilog, Python 3 and GNU
 make, with the ASAP7 platform under `$FLOW_HOME`. Results go to `build/`.
 The test command, which CI runs, is `make ci`. On a clean clone of commit
-`05ba0c9` with an empty home folder it closed with `ci: 13 passed, 0 failed`
+`162140e` with an empty home folder it closed with `ci: 13 passed, 0 failed`
 in about 18 minutes.
 
 | command | what it does |
