@@ -420,3 +420,23 @@ view and are estimates.
      - clean
      - 9,386.1
      - ``r39_clean_make_signoff.rst``
+   * - R40, release
+     - both
+     - R40's checkout at ``ece76f4`` (release 1.0; documents only since ``4f1f5bc``): ``signoff run --release`` passed at both levels (tile 28, top 30, record check against ``runs/signoff.csv``), sign-off's power check on the top before recovery (187.6 uW of leakage at TT, 91.5 after), ``make handoff`` (36 of 36 read checks)
+     - +7.3 at sign-off
+     - 0
+     - +7.1
+     - 0
+     - clean
+     - 9,386.1
+     - ``r41_release.rst``
+   * - R41
+     - both
+     - ``make signoff SIGNOFF_FLAGS=--record`` from a clean clone of ``ece76f4``, then ``make handoff``: every stage's output equal byte for byte to R40's (SPEF and GDS aside, which carry their date); tile ``SIGNOFF PASS`` (27 passed); the top's sign-off was running when recorded
+     - +7.3 (R40's databases)
+     - 0
+     - +7.1
+     - 0
+     - clean (detailed route)
+     - 9,386.1
+     - ``r41_release.rst``

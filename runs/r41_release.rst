@@ -71,6 +71,16 @@ hand-off, and passed every check (time per check left out)::
 survivors are those of R40 (tile 3 of 30; top 4 of 30 and 5 of 20), and
 each level's DRC ran on its default sample of windows.
 
+Sign-off's DRC runs the deck on a sample of windows. On the same
+databases, ``signoff run ... --only drc --seed N`` drew other samples:
+seeds 2 and 3 at the tile (36 of 66 windows each, about 9.5 minutes) and
+seed 2 at the top (279 of 1,395, 55 minutes; a draw with seed 3 was
+stopped after a few minutes to leave memory to R41's ECO round). All
+passed, with no
+violation outside the rules that stock blocks break too. Which windows
+the draws share was not worked out, so the part of the die that no draw
+has covered is not known.
+
 Leakage before and after recovery
 ---------------------------------
 
@@ -207,15 +217,67 @@ R22), which moves only port paths, and none of these four is one.
 R41
 ---
 
-The tile's stages and the top's floorplan, placement and clock stage have
-ended, with outputs byte for byte equal to R39's and R40's: the
-synthesized netlists, every tile database from floorplan to final, the
-tile's netlist, views and abstract, and the top's databases. The SPEF and
-GDS differ only in the date that they carry. The tile's sign-off, which
-runs beside the top's flow, gave the same verdict and figures as R40's::
+Every stage of R41 ended with the same output, byte for byte, as R39's
+and R40's: the synthesized netlists, every database of both levels from
+floorplan to final (the top's ``6_final.odb`` has the SHA-256 that R40's
+sign-off report lists), the final netlists and DEFs, and the tile's views
+and abstract. The SPEF and GDS files differ only in the date that they
+carry. The flow is therefore repeatable from a clean checkout of the
+release commit, with its thread counts as pinned, and R40's databases are
+what a clean ``make`` of ``ece76f4`` builds.
+
+The tile's sign-off, which runs beside the top's flow, gave the same
+verdict and figures as R40's::
 
   SIGNOFF PASS eid_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
 
-Stage times so far (seconds): tile synthesis 30, floorplan 19, placement
-111, clock 69, global route 40, detailed route 1,251 (beside the release
-runs above); top synthesis 82, floorplan 203, placement 1,590, clock 426.
+Stage times (seconds; the tile's ran beside the release runs above, and
+the top's global and detailed routes beside the extra DRC draws):
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - ``eid_tile``
+     - ``eid_top``
+   * - synthesis
+     - 30
+     - 82
+   * - floorplan
+     - 19
+     - 203
+   * - placement
+     - 111
+     - 1,590
+   * - clock tree
+     - 69
+     - 426
+   * - global route
+     - 40
+     - 2,173
+   * - detailed route
+     - 1,251
+     - 3,251
+   * - ECO round
+     - --
+     - 3,163
+   * - timing round
+     - --
+     - 95
+   * - leakage recovery
+     - 443
+     - 3,437
+   * - clock round
+     - --
+     - 254
+   * - final
+     - 44
+     - 193
+   * - views
+     - 66
+     - --
+
+The top's flow took 4 hours 6 minutes from its floorplan to its final
+stage. Its sign-off and the own checks started at 08:02 UTC on
+2026-12-28 and were still running when this record was committed, and
+``make handoff`` waits on them.

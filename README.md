@@ -96,10 +96,11 @@ inputs. On R40's databases at `ece76f4`:
   budgets).
 
 R41 is `make signoff SIGNOFF_FLAGS=--record` from a clean clone of
-`ece76f4`, then `make handoff`. At this commit it has given `SIGNOFF PASS eid_tile: 27 passed`, and
-every stage it has ended, from synthesis to the top's clock stage, has
-the same output byte for byte as R39's and R40's (the SPEF and GDS
-differ only in their date). The release runs and R41 are
+`ece76f4`, then `make handoff`. Every stage of both levels gave the same
+output, byte for byte, as R40's (the SPEF and GDS differ only in their
+date), so R40's databases are what a clean build of the release commit
+makes. R41 gave `SIGNOFF PASS eid_tile: 27 passed`; its top's sign-off
+had not ended when this was written. The release runs and R41 are
 recorded in runs/r41_release.rst.
 
 ## Status
@@ -173,8 +174,9 @@ Open:
   in R40's sign-off, listed in the run record; the bars are met.
 - The top is 2.6 times its first estimate of cells, because of the tile
   feeds' and merges' registers (specification, Size).
-- Sign-off's DRC judges a sample of windows; the rest of the die was not
-  run through the deck.
+- Sign-off's DRC judges a sample of windows. Two more draws at the tile
+  and one at the top passed too, but the part of each die that no draw
+  covered was not worked out and was not run through the deck.
 
 ## Using it
 
