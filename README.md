@@ -91,9 +91,11 @@ inputs. On R40's databases at `ece76f4`:
   28 passed` and `SIGNOFF PASS eid_top: 30 passed`, each with its figures
   equal to `runs/signoff.csv` by the record check;
 - `make handoff` built the views for chip integration and read every
-  Liberty view and SDC into OpenSTA (36 of 36), and the top timed from
-  the views alone gives sign-off's slacks (doc/integration.rst, Port
-  budgets).
+  Liberty view and SDC into OpenSTA (36 of 36). The top timed from the
+  views alone in func mode gives sign-off's slacks at SS and its hold at
+  every corner (doc/integration.rst, Port budgets); in shift mode
+  OpenSTA leaves the registers behind clock gates untimed
+  (doc/integration.rst, Scan).
 
 R41 is `make signoff SIGNOFF_FLAGS=--record` from a clean clone of
 `ece76f4`, then `make handoff`. Every stage of both levels gave the same
