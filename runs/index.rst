@@ -432,8 +432,8 @@ view and are estimates.
      - ``r41_release.rst``
    * - R41
      - both
-     - ``make signoff SIGNOFF_FLAGS=--record`` from a clean clone of ``ece76f4``, then ``make handoff``: every stage's output equal byte for byte to R40's (SPEF and GDS aside, which carry their date); tile ``SIGNOFF PASS`` (27 passed); the top's sign-off was running when recorded
-     - +7.3 (R40's databases)
+     - ``make signoff SIGNOFF_FLAGS=--record`` from a clean clone of ``ece76f4``, then ``make handoff``: every stage's output equal byte for byte to R40's (SPEF and GDS aside, which carry their date); ``SIGNOFF PASS`` at both levels (tile 27, top 29 passed) and the five own checks pass; its own ``make handoff`` was stopped by the end of the session
+     - +7.3 at sign-off
      - 0
      - +7.1
      - 0

@@ -33,7 +33,11 @@ commit `c21b8f0` (run R39), moved by a fast-forward to commit `4f1f5bc` and
 started again after the top's ECO round. Stages are kept by their inputs'
 content, so the stages up to the ECO round are those of `c21b8f0`, whose
 inputs equal `4f1f5bc`'s, and the rest ran at `4f1f5bc`
-(runs/r39_clean_make_signoff.rst). Figures that rest on the SRAM's
+(runs/r39_clean_make_signoff.rst). R41, `make signoff
+SIGNOFF_FLAGS=--record` from a clean clone of the release commit
+`ece76f4`, rebuilt every stage byte for byte as R40 did, gave the same
+two verdicts and own checks, and wrote the same `runs/signoff.csv`, so
+the table holds for it too. Figures that rest on the SRAM's
 typical-only model are estimates. Only a `SIGNOFF PASS` of the `signoff`
 command at both levels signs the design off.
 
@@ -101,8 +105,9 @@ R41 is `make signoff SIGNOFF_FLAGS=--record` from a clean clone of
 `ece76f4`, then `make handoff`. Every stage of both levels gave the same
 output, byte for byte, as R40's (the SPEF and GDS differ only in their
 date), so R40's databases are what a clean build of the release commit
-makes. R41 gave `SIGNOFF PASS eid_tile: 27 passed`; its top's sign-off
-had not ended when this was written. The release runs and R41 are
+makes. R41 gave `SIGNOFF PASS eid_tile: 27 passed` and `SIGNOFF PASS eid_top:
+29 passed`, with the five own checks passing. Its own `make handoff` was
+stopped by the end of the session. The release runs and R41 are
 recorded in runs/r41_release.rst.
 
 ## Status
