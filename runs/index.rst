@@ -440,3 +440,13 @@ view and are estimates.
      - clean (detailed route)
      - 9,386.1
      - ``r41_release.rst``
+   * - R42
+     - both
+     - release 1.1's planned top clock tree on a new machine's build of ``c997dea``'s flow: the tile rebuilt through every stage with the new scripts, byte for byte release 1.0's; three trials at the top's clock stage, two runs of the clock stage (the centre's tap from the root, then from the trunk), the global route stage; nothing signed off
+     - +0.2 at global route (estimate)
+     - 0
+     - -25.8 at global route (estimate)
+     - 0
+     - --
+     - 9,172.6
+     - ``r42_planned_clock_tree.rst``
