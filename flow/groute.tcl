@@ -26,6 +26,10 @@ if {[info exists clock_leaf_slew_grt]} {
   source flow/clock_balance.tcl
   for {set round 1} {$round <= 3} {incr round} {
     set fixed [fix_slewed_leaves $clock_leaf_slew_grt clock_split_grt$round]
+    # A buffer of the balance left driving nothing has a net of one pin,
+    # which the global router gives no guide and the detailed router stops
+    # on (DRT-0222, R37 and R42).
+    remove_idle_clock_buffers
     puts "clock balance: round $round, $fixed leaves changed"
     if {$fixed == 0} {
       break
