@@ -219,5 +219,16 @@ Two faults of the tree are left for the next clock stage, and are open:
 - The regions are balanced at SS only; at FF they part by up to 33 ps,
   which the hold repair pays for.
 
+Trial D, at the clock stage only (a scratch copy of the flow, not
+committed): the north band's registers beyond the SRAM row that belong to
+no tile feed made two regions of their own, ``west`` (20 registers: the
+drop count and its synchronizer inputs, and a few more up to x = 200 um)
+and ``east`` (3 registers), each with a tap at the centre of its registers
+fed from the nearest column node. After the clock stage's repair the port
+registers lay within -28.3 / +15.9 ps of the mean at SS and FF, but the
+west region's tap sat at x = 116 um, 76 um from the drop count, and its
+registers slewed to 127.8 ps at SS on the placement estimate. Not carried
+into the flow; a tap beside the drop count is the next thing to try.
+
 The detailed route and the later stages of this version were started
 after global route; their results are not part of this record.
