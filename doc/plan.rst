@@ -853,10 +853,12 @@ the whole strip with the tiles' pins on a tree of their own, moved port
 registers between leaves and split leaves at the clock, global route and
 clock rounds to meet both. The planned tree holds the port registers within
 -15.2 and +38.3 ps of the mean at SS and FF after the clock stage (R42), so
-the clock and global route stages no longer move them; the clock round after
-leakage recovery still measures both on the routed top and acts only where
-sign-off would fail, and repairs the paths it changes to the final margins
-(+7.3 ps of setup at SS, +7.1 ps of hold at FF).
+the clock and global route stages no longer move them; on the global
+route's estimate the drop count's synchronizer inputs at the west end read
++50.5 ps (R42), which is open. The clock round after leakage recovery
+still measures both on the routed top and acts only where sign-off would
+fail, and repairs the paths it changes to the final margins (+7.3 ps of
+setup at SS, +7.1 ps of hold at FF).
 
 Timing budgets
 --------------

@@ -63,8 +63,9 @@ if {[llength $tile_clocks] > 0} {
 # PORT REGISTERS AND LEAF SLEW
 # Sign-off keeps each port register within 47.05 ps of the mean arrival
 # and each register clock pin under 60 ps of slew at TT. The top's planned
-# tree meets both on the placement estimate without the moves and splits
-# that release 1.0 made here, so they are reported only.
+# tree kept its port registers within 38.3 ps of the mean on the placement
+# estimate without the moves that release 1.0 made here (R42), so they are
+# reported only, with the slowest clock pins; slow leaves are split above.
 if {[llength $tile_clocks] > 0} {
   source flow/clock_balance.tcl
   estimate_parasitics -placement

@@ -19,9 +19,12 @@ estimate_parasitics -global_routing
 # estimate (R42). After each change the nets are routed again and the
 # parasitics estimated afresh, from the placement estimate first, since
 # the resizer otherwise stops on the changed nets (EST-0104), three rounds
-# at most. Release 1.0 also moved port registers here; the planned tree
-# keeps them within sign-off's limit without that, so they are reported
-# only (end of the stage).
+# at most. Release 1.0 also moved port registers here. The planned tree
+# kept them within 38.1 ps of the mean at the clock stage, and here they
+# are reported only (end of the stage); on R42's estimate the drop count's
+# synchronizer inputs at the west end read +50.5 ps (limit 47.05), which
+# is open, and the clock round after recovery still moves a port register
+# that the routed top puts past the limit.
 if {[info exists clock_leaf_slew_grt]} {
   source flow/clock_balance.tcl
   for {set round 1} {$round <= 3} {incr round} {
