@@ -230,5 +230,27 @@ west region's tap sat at x = 116 um, 76 um from the drop count, and its
 registers slewed to 127.8 ps at SS on the placement estimate. Not carried
 into the flow; a tap beside the drop count is the next thing to try.
 
+The first detailed route of this version stopped at once on DRT-0222: a
+leaf of one register had been split in the global route stage's third
+round, which left its old buffer driving nothing (``clock_split_grt2_1``).
+Commit ``55bc618`` leaves a one-register leaf alone and removes idle
+balance buffers after each round. Its global route stage (the same clock
+stage database, byte for byte) read at the end of the stage::
+
+  setup ss: WNS -14.0 ps, TNS -55.5 ps (pair merge 0 into quad merge 0)
+  hold ff: WNS 2.9 ps, TNS 0.0 ps
+  standard cells 66023 (21097 buffers), 9188.1 um2
+  port registers within -16.6 / +53.5 ps of the mean (the west end's g_drop_sync[4], limit 47.05 ps)
+  clock-pin slew 78.7 ps at SS (u_sequencer.drop_count[2])
+
+So two runs of the stage that differ only in one leaf's split end 14 ps
+apart in setup and 29 ps apart in hold on the closing incremental route's
+estimate, the gap that the README lists as untraced. That run wrote its
+database and report and then stopped on a line of ``flow/groute.tcl``
+that did not exist when it started: a comment was edited while the stage
+ran, and OpenROAD reads its script as it goes. The stage was started again
+(same inputs); its result and the later stages are not part of this
+record.
+
 The detailed route and the later stages of this version were started
 after global route; their results are not part of this record.
