@@ -796,9 +796,15 @@ all tiles is the check.
 Regions follow the data:
 
 * ``north_T``, tile ``T``'s feed bank (every ``gen_tile[T]`` register,
-  wherever placed), with the ``clk`` registers of the north band beyond the
-  SRAM row over tile ``T`` (at the west end, the drop count and its
-  synchronizer inputs).
+  wherever placed).
+* ``edge_T``, the other ``clk`` registers of the north band beyond the SRAM
+  row over tile ``T`` (at the west end, the drop count and its synchronizer
+  inputs beside the APB slave), with a tap at their centre from tile
+  ``T``'s column node. On tile feed 0's region they arrived 53.5 ps after
+  the mean on the global route's estimate and slewed to 78.7 ps at SS; as a
+  region of their own, port registers lay within 17.2 ps of the mean and no
+  clock pin slewed past 56.8 ps at SS after the clock stage (R42, trial E;
+  global route not yet run on it).
 * ``south_T``, the south band over tile ``T``'s stretch (its pair, quad or
   final merge); a clock gate's registers go with their gate.
 * ``centre``, the north band over the SRAM row and 20 um past each end: the

@@ -94,7 +94,7 @@ proc trunk_geometry {} {
 # Region of a top instance that takes clk: north_T for tile T's feed
 # (gen_tile[T]), south_T for a cell of the south band in tile T's stretch,
 # centre for the rest of the north band over the SRAM row's stretch, and
-# north_T for the north band beyond it over tile T.
+# edge_T for the north band beyond it over tile T.
 proc clock_region {inst geometry} {
   set name [$inst getName]
   if {[regexp {^gen_tile\\\[(\d+)\\\]\.} $name -> tile]} {
@@ -118,7 +118,6 @@ proc clock_region {inst geometry} {
   if {$x >= [dict get $geometry centre_left] && $x <= [dict get $geometry centre_right]} {
     return centre
   }
-  # The north band beyond the SRAM row goes with the tile below.
   set tile 0
   set index 0
   foreach entry [dict get $geometry tiles] {
@@ -127,7 +126,11 @@ proc clock_region {inst geometry} {
     }
     incr index
   }
-  return north_$tile
+  # The rest of the north band beyond the SRAM row over tile T is a region
+  # of its own (edge_T): at the west end, the drop count and its
+  # synchronizer inputs beside the APB slave. On tile feed 0's region they
+  # arrived 53.5 ps after the mean on the global route's estimate (R42).
+  return edge_$tile
 }
 
 # The sinks of the net clk by region: register and clock gate clock pins.
@@ -321,6 +324,16 @@ proc build_top_clock_trunk {tile_clocks} {
       lappend taps [region_tap $region [dict get $regions $region] $channel [expr {$tile_bottom - 1.5}] \
         $channel [expr {$tile_bottom - 1.5}] $drop_net]
     }
+  }
+
+  # EDGES: a tap at the centre of each edge region's registers, from its
+  # tile's column node.
+  foreach region [lsearch -all -inline [dict keys $regions] edge_*] {
+    set tile [string range $region 5 end]
+    lassign [dict get $centres $region] x y
+    lassign [lrange $leaves [expr {2 * $tile}] [expr {2 * $tile + 1}]] column net
+    lappend taps [region_tap $region [dict get $regions $region] $column $spine_y \
+      $x [expr {max($y, $tile_top + 1.0)}] $net]
   }
 
   # CENTRE: a tap at the centre of its registers, from the column node

@@ -252,5 +252,20 @@ ran, and OpenROAD reads its script as it goes. The stage was started again
 (same inputs); its result and the later stages are not part of this
 record.
 
+Trial E, at the clock stage only (a scratch copy of the flow at
+``e712b44``, the clock stage with its repair): the north band's registers
+beyond the SRAM row that belong to no tile feed made a region for each
+tile stretch they sit over (``edge_0``: 15 registers, the drop count and
+its synchronizer inputs, centre at x = 42.7 um; ``edge_2``: 5; ``edge_5``:
+3), each tapped from its tile's column node. After the clock stage::
+
+  setup ss: WNS 3.6 ps; hold ff: WNS 3.8 ps; hold buffers 3,656
+  mean arrival 571.8 / 383.3 ps (SS / FF)
+  port registers within -17.0 / +17.2 ps of the mean (run 2: -15.2 / +38.3 ps)
+  worst clock-pin slew 56.8 ps at SS (run 2: 76.3 ps)
+
+This is carried into the flow in the commit that adds this paragraph; its
+global route has not run.
+
 The detailed route and the later stages of this version were started
 after global route; their results are not part of this record.

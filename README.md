@@ -132,6 +132,11 @@ the derate costs the worst SRAM address path 7.7 ps at SS (56.4 ps in
 1.0), the top's registers arrive at 574 ps on average at SS (664 ps in 1.0;
 the aim is about 500), port registers lie within 38.1 ps of the mean, and
 the worst setup path, which crosses regions, pays 42.2 ps (44.3 ps in 1.0).
+On the global route's estimate the drop count's synchronizer inputs at the
+west end arrived 53.5 ps after the mean (limit 47.05 ps); the last commit
+of R42 gives the north band's ends regions of their own, which after the
+clock stage holds port registers within 17.2 ps of the mean and clock pins
+under 56.8 ps at SS (R42, trial E), and whose global route has not run.
 The release run (a clean `make signoff SIGNOFF_FLAGS=--record`, `make
 handoff`, `signoff run --release`) has not been made. Release 1.0 is built
 from its own commit.
