@@ -137,10 +137,14 @@ Clocks
 ------
 
 ``clk`` runs at 941 ps in func and 10 ns in shift, and ``pclk`` at 10 ns in
-both. The two clocks are asynchronous. ``pclk`` must be slower than a third of
-``clk`` (a period above 2.82 ns), because the compute side captures the
-committed configuration on the third ``clk`` edge after the request while
-the ``pclk`` side holds it. Only a ``pclk`` period of 10 ns was signed off.
+both. The two clocks are asynchronous. A ``pclk`` period must be more than
+five ``clk`` periods (4.7 ns at 941 ps). The compute side captures the
+committed configuration, or a table request, on the third ``clk`` edge after
+the request reaches its synchronizer, and a ``pclk`` reset can change the
+held word at the next ``pclk`` edge: the bound allows one ``clk`` period of
+crossing delay, one more to resolve a metastable first stage, and the three
+edges to synchronize and capture. Only a ``pclk`` period of 10 ns was signed
+off.
 Both clocks carry 28 ps of setup and 8 ps of hold uncertainty and a 5%
 derate.
 
@@ -342,8 +346,10 @@ done.
    and keep ``scan_en`` and ``col_valid`` low.
 2. Release both resets. The compute side asks for a set and the ``pclk``
    side sends its committed copy. Poll ``CFG_STATUS`` (0x0000) until
-   ``ready`` (bit 1) is 1 and ``busy`` (bit 0) is 0, which takes a few tens
-   of ``clk`` cycles.
+   ``ready`` (bit 1) is 1 and ``busy`` (bit 0) is 0, which takes at most 12
+   ``pclk`` plus 30 ``clk`` cycles after the later of the two releases
+   (148 ns at 10 ns and 941 ps; ``ready`` alone: 7 ``pclk`` plus 24 ``clk``
+   cycles).
 3. Write every table word, ring ``r`` word ``a`` at
    ``0x4000 + 0x400 r + 4 a``, 3,072 words in all, with bits 15:0 holding
    the signed likelihood ratio and bits 31:16 zero.

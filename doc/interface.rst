@@ -163,21 +163,32 @@ Clocks and resets
 
 ``rst_n`` and ``presetn`` are each held low for at least four ``pclk`` periods
 (40 ns). They may be asserted and released in any order and at any time
-relative to traffic.
+relative to traffic. ``pclk`` may stop while both resets are high; table
+accesses, commits and the reload then wait for it.
 
 While ``rst_n`` is low, and for up to four ``clk`` cycles after it rises, the
 compute domain is in reset: it ignores columns, and ``cand_valid`` and every
 ``cand_*`` field are zero from the fourth ``clk`` cycle after ``rst_n`` falls.
-After the release the block refuses starts until the committed configuration
-has been reloaded, which takes a few tens of ``clk`` cycles after ``pclk``
-sees the release (``CFG_STATUS.ready`` rises when it is done). The first
-crossing taken after that is processed with the committed set, never with
-cleared thresholds. The SRAM contents are kept.
+An output due in the first three ``clk`` cycles after ``rst_n`` falls is the
+crossing's result or all zero. After the release the block refuses starts
+until the committed configuration has been reloaded. Counted from the rise of
+``rst_n``, or of ``presetn`` if it rises later, ``CFG_STATUS.ready`` reads 1
+in every read that completes more than 7 ``pclk`` plus 24 ``clk`` cycles
+after it, and, with no commit made meanwhile, ``busy`` reads 0 in every read
+that completes more than 12 ``pclk`` plus 30 ``clk`` cycles after it. The
+first crossing taken after the reload is processed with the committed set,
+never with cleared thresholds. The SRAM contents are kept.
 
-While ``presetn`` is low, and for up to three ``pclk`` cycles after it rises,
-the APB slave is in reset and holds ``apb_pready`` low, so a transfer that is
-under way then waits and completes after the release. The registers and the
-committed copy take their reset values. Crossings go on with the active set.
+From the second ``pclk`` edge after ``presetn`` falls (the third when its
+synchronizer's first stage goes metastable), and for up to three ``pclk``
+cycles after it rises, the APB slave is in reset and holds ``apb_pready`` low.
+A transfer that completes at that edge or earlier completes normally, and
+its effect on the registers is then reset. A transfer that is under way in the
+reset waits and completes after the release. A table access under way is
+made again after the release and completes as a new access would, so a
+write can be stored twice. The registers and the committed copy take their
+reset values, ``CFG_STATUS.busy`` clears and ``ready`` is kept. Crossings go
+on with the active set.
 
 An APB table access that is waiting when ``rst_n`` falls, or that starts
 while the compute domain is in reset, ends with ``apb_pslverr``. The one
@@ -211,7 +222,7 @@ commit is still busy. The address's bits 1:0 are ignored.
    * - 0x0000
      - ``CFG_STATUS``
      - RO
-     - 0
+     - 0 (``presetn`` alone clears ``busy`` only)
      - bit 0 ``busy``: a commit or a reload is in flight. Bit 1 ``ready``:
        the compute domain is out of reset and has a set loaded.
    * - 0x0004
@@ -226,10 +237,15 @@ commit is still busy. The address's bits 1:0 are ignored.
      - 0
      - bits 7:0 count refused and broken crossings, modulo 256. It is cleared
        by ``rst_n``, and ``presetn`` leaves it alone. Each bit is synchronized
-       from a Gray-coded count, so a read lags by up to three ``pclk`` cycles
-       and is exact once the count has been still for three ``pclk`` cycles.
-       While it changes faster than once a ``pclk`` period, a read can return
-       a value the count never had.
+       from a Gray-coded count, so a read lags the refused start or break-off
+       at the ports by up to three ``pclk`` cycles plus two ``clk`` cycles
+       (plus three ``clk`` cycles for the second count of a start that breaks
+       off a crossing and is itself refused, which is counted a cycle later),
+       and is exact once nothing has been counted for that long. While it
+       changes faster than once a ``pclk`` period, a read can return a value
+       the count never had. The clear by ``rst_n`` changes several bits at
+       once, so a read that completes within four ``pclk`` cycles after
+       ``rst_n`` falls can return any value.
    * - 0x0010
      - ``ET_THRESHOLD``
      - RW
@@ -251,7 +267,7 @@ commit is still busy. The address's bits 1:0 are ignored.
      - --
      - word ``a`` (0 to 255) of ring ``r``'s table, ``r`` from 0 to 11
 
-Unwritten bits of a RW register read as zero. A register read returns the
+Bits outside a register's fields read as zero. A register read returns the
 written value, not the committed or active one.
 
 Configuration
@@ -260,9 +276,13 @@ Configuration
 A write of 1 to ``CFG_COMMIT`` while ``CFG_STATUS.busy`` is low copies
 ``ET_THRESHOLD``, ``RATIO_CONST`` and ``LL_THRESHOLD[0..11]`` into the
 committed copy and sets ``busy``. ``busy`` falls when the compute domain has
-made the set active. Later register writes do not change the committed copy.
+made the set active and the handshake has closed: it reads 0 in every read
+that completes more than 8 ``pclk`` plus 88 ``clk`` cycles after the commit,
+up to 62 of those ``clk`` cycles being the wait for a bank that a crossing in
+flight still uses. Later register writes do not change the committed copy.
 
-* Crossings taken before the commit use the old set, crossings taken after
+* Crossings taken before the commit (the ``pclk`` edge that completes the
+  ``CFG_COMMIT`` write) use the old set, crossings taken after
   ``busy`` is read low use the new set, and in between each crossing uses one
   of the two, the order being free. Once a crossing has used the new set, every
   later one does. A crossing never mixes two sets.
@@ -273,6 +293,9 @@ made the set active. Later register writes do not change the committed copy.
   its committed copy without a software commit. After ``presetn`` the
   committed copy is the reset values, so a later ``rst_n`` alone reloads them.
 * At power-up, after both resets, the reset values are loaded.
+* A commit or reload in flight when ``presetn`` falls is completed or
+  cancelled, never mixed; a cancelled reload is made again with the reset
+  values.
 
 Table access
 ~~~~~~~~~~~~
@@ -282,8 +305,9 @@ the stored word. Bits 31:16 are reserved: software writes them as zero, and
 lookups use bits 15:0 only. Ring numbers 12 to 15 are unmapped.
 
 * The access waits with ``apb_pready`` low for the first cycle in which the
-  ring slices hold no valid column. Without an answer it ends with
-  ``apb_pslverr`` in its 65th access cycle, and a read then returns zero.
+  ring slices' ingress registers hold no valid column. Without an answer it
+  ends with ``apb_pslverr`` in its 65th access cycle, and a read then returns
+  zero.
 * A table access against column lookups: lookups always win the SRAM. A
   written word is used by every lookup whose bin stage comes after the write
   cycle, so a crossing under way may see the old word in some columns and the
@@ -296,8 +320,7 @@ lookups use bits 15:0 only. Ring numbers 12 to 15 are unmapped.
 * While ``rst_n`` is low, and until the compute domain's reset is seen in
   ``pclk``, table accesses end with ``apb_pslverr``. A table access started in
   the first ``pclk`` cycle after the compute domain's reset ends may also end
-  with ``apb_pslverr``; one started after ``CFG_STATUS.ready`` is read high
-  behaves normally.
+  with ``apb_pslverr``, and later ones behave normally.
 
 Tile ports
 ----------

@@ -21,7 +21,7 @@ Arithmetic
 All arithmetic is integer and exact. Energies carry 0.5 GeV per LSB.
 
 * Tower ET is ``long + short``, 11 bits (0 to 2046).
-* The energy bin of a tower is ``E`` for ``E < 8``. Otherwise it is
+* The energy bin of a tower is its ET, ``E``, for ``E < 8``. Otherwise it is
   ``4 * (p - 1) + m``, where ``p`` is the bit position of the leading one of
   ``E`` and ``m`` the two bits below it, saturating at 31. Bin 8 starts at
   ``E = 8`` and bin 31 covers ``E >= 448``.
@@ -591,9 +591,13 @@ thresholds (signed 20 bits) and the seven ratio constants (4 bits each).
   ``apb_pslverr`` while a configuration handshake is outstanding.
 * The committed copy crosses through a four-phase request and acknowledge.
   The compute side captures the whole set into a staging register on the
-  third ``clk`` edge after the request rises. The ``pclk`` side holds the
-  copy while the request is high, and ``pclk`` must be slower than a third of
-  ``clk`` so that the capture ends before any ``pclk`` edge can change it.
+  third ``clk`` edge after the request reaches its synchronizer. The
+  ``pclk`` side holds the copy while the request is high, but a ``pclk``
+  reset can change it, and likewise the table request word, at the ``pclk``
+  edge after the one that raises the request. A ``pclk`` period must
+  therefore be more than five ``clk`` periods (4.7 ns at 941 ps): one ``clk``
+  period of crossing delay, one more to resolve a metastable first stage,
+  and three edges to synchronize and capture.
 * The compute side keeps two banks in every tile (ET and ring thresholds) and
   two banks of ratio constants at the centre. It writes the staged set into
   the bank that is not active, then makes that bank active and acknowledges.
@@ -646,8 +650,9 @@ Clocks, resets and modes
   ``apb_pslverr``. After the release the compute domain asks for the committed
   copy again and refuses every start until it is loaded.
 * ``presetn`` alone: the APB registers and the committed copy return to their
-  reset values and any table access in progress is abandoned. The compute
-  side keeps its active set and goes on processing crossings.
+  reset values. A table access under way is made again after the release
+  and completes as a new access would, so a write can be stored twice. The
+  compute side keeps its active set and goes on processing crossings.
 * Minimum lengths: ``rst_n`` and ``presetn`` are held low for at least four
   ``pclk`` periods (40 ns), which covers both synchronizers, the cross-domain
   reset synchronizers and the clearing of both handshakes. While ``presetn``

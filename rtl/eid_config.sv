@@ -84,9 +84,12 @@ module eid_config
     end
   end
 
-  // The staging register loads on the third clk edge after cfg_req rises. A
-  // pclk reset can change cfg_set at the next pclk edge, and pclk is slower
-  // than a third of clk, so the capture is always over by then.
+  // The staging register loads on the third clk edge after cfg_req reaches
+  // its synchronizer, at most five clk periods after the pclk edge that
+  // raises cfg_req: one clk period of crossing delay, one more to resolve a
+  // metastable first stage, and three edges to synchronize and capture. A
+  // pclk reset can change cfg_set only at the next pclk edge, and a pclk
+  // period is more than five clk periods, so the capture is over by then.
   assign cfg_capture = handshake_rst_n & cfg_req_sync & !cfg_req_seen;
 
   eid_clock_gate u_staging_gate (

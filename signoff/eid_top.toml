@@ -59,7 +59,7 @@ reason = "each domain's synchronized reset reaches the other domain as a level t
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_apb_slave.g_drop_sync[*].u_sync.async_in"]
-reason = "the sequencer's Gray-coded drop count, one two-flop synchronizer a bit in pclk (the netlist names each register after its synchronizer's input)"
+reason = "the sequencer's drop count, Gray-coded while counting, one two-flop synchronizer a bit in pclk (the netlist names each register after its synchronizer's input); the clear by rst_n is a multi-bit change, allowed for in the interface"
 
 [[crossing]]
 scheme = "qualified"

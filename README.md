@@ -110,9 +110,10 @@ makes. R41 gave `SIGNOFF PASS eid_tile: 27 passed` and `SIGNOFF PASS eid_top:
 stopped by the end of the session. The release runs and R41 are
 recorded in runs/r41_release.rst.
 
-## Release 1.1, in progress
+## Release 1.1, paused
 
-Release 1.1 rebuilds the top's `clk` distribution by plan (specification,
+Work on release 1.1 stopped after run R42 and has not resumed; what follows
+is where it stands. Release 1.1 rebuilds the top's `clk` distribution by plan (specification,
 Clock distribution; `flow/top_clock_tree.tcl`): an inverter trunk from the
 clock port to a column node above each tile, a tap for each region (each
 tile's feed bank in the north band, each tile's share of the south band
@@ -180,7 +181,7 @@ Closed:
   Liberty and SDC once into OpenSTA.
 
 Open:
-- Release 1.1 (above): the top on main has run to global route only. The
+- Release 1.1 (above), paused: the top on main has run to global route only. The
   stages after it (detailed route, ECO and timing rounds, recovery with
   its new hold floor, the clock round with its new margins, final), the
   release run, the hand-off and the integration figures of the new tree
