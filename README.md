@@ -223,8 +223,8 @@ Tools: the `signoff` command (the project's sign-off), Yosys with
 `read_slang`, OpenROAD, OpenSTA, Verilator, Icarus Verilog, Python 3 and GNU
 make, with the ASAP7 platform under `$FLOW_HOME`. Results go to `build/`.
 The test command, which CI runs, is `make ci`. On a clean clone of commit
-`6942ae8` with an empty home folder it closed with `ci: 13 passed, 0 failed`
-in about 26 minutes, run beside a global route of the top.
+`843d11d` with an empty home folder it closed with `ci: 13 passed, 0 failed`
+in about 34 minutes.
 
 | command | what it does |
 |---|---|
