@@ -370,8 +370,7 @@ proc fix_slewed_leaves {limit prefix} {
     if {$slew <= $limit} {
       break
     }
-    set net_of_leaf [$block findNet $leaf]
-    set driver [clock_driver $net_of_leaf]
+    set driver [clock_driver [$block findNet $leaf]]
     if {$driver eq "NULL"} {
       error "clock balance: the leaf $leaf has no driver"
     }
@@ -382,11 +381,6 @@ proc fix_slewed_leaves {limit prefix} {
       set larger [lindex $::clock_buffers [expr {$index + 1}]]
       $inst swapMaster [[ord::get_db] findMaster $larger]
       puts [format "clock balance: leaf %s slews %.1f ps, %s from %s to %s" $leaf $slew [$inst getName] $master $larger]
-    } elseif {[llength [$net_of_leaf getITerms]] < 3} {
-      # A leaf of one register has nothing to split: its slew is the wire's.
-      puts [format "clock balance: leaf %s slews %.1f ps with one register behind %s (%s), left" \
-        $leaf $slew [$inst getName] $master]
-      continue
     } elseif {[string match BUF* $master]} {
       puts [format "clock balance: leaf %s slews %.1f ps, split beside %s" $leaf $slew [$inst getName]]
       split_leaf $leaf ${prefix}_$changed driver

@@ -184,14 +184,12 @@ foreach name [dict keys $split_nets] {
 global_connect
 
 # TIMING REPAIR
-# Moved clocks change the paths into and out of their registers. The repair
-# brings them back to the margins that the final database keeps (the
-# level's final_setup_margin and final_hold_margin), which leakage
-# recovery also kept as its floors, so the round spends nothing that
-# recovery left.
+# Moved clocks change the paths into and out of their registers. Small
+# margins keep the repair to those paths, since recovery has already spent
+# the rest of the design's slack.
 report_stage 5_5_clocks_moved
-repair_timing -setup -setup_margin $final_setup_margin -repair_tns 100
-repair_timing -hold -hold_margin $final_hold_margin
+repair_timing -setup -setup_margin 2 -repair_tns 100
+repair_timing -hold -hold_margin 2
 report_stage 5_5_clocks_repaired
 
 # PLACEMENT

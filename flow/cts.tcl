@@ -7,8 +7,9 @@ open_stage $out_dir/3_place.odb
 set_wire_rc -clock -layer M5
 
 # The SRAM clock pins leave the tree builder, which would put them on a
-# macro tree of their own; each is hung afterwards beside its ring slice's
-# gate. The tiles' clock pins leave it as well, for the trunk.
+# macro tree of their own, and the level's hang_sram_clocks puts them on the
+# register tree afterwards, so that they are balanced with the ring slices.
+# The tiles' clock pins leave it as well, for the level's own tile tree.
 set block [ord::get_db_block]
 set sram_clocks {}
 set tile_clocks {}
@@ -25,51 +26,36 @@ foreach inst [$block getInsts] {
   }
 }
 
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+  -sink_clustering_enable -repair_clock_nets
+
+if {[llength $sram_clocks] > 0} {
+  hang_sram_clocks $sram_clocks
+}
 if {[llength $tile_clocks] > 0} {
-  # The top: a trunk to a tap for each region, and the tree builder grows
-  # each region's local tree from its tap, and a tree below each clock gate
-  # and for pclk (flow/top_clock_tree.tcl). Each SRAM is then clocked from
-  # its ring slice's gate's clock net, and every branch is balanced at its
-  # head against the latest.
-  source flow/top_clock_tree.tcl
-  set taps [build_top_clock_trunk $tile_clocks]
-  hold_trunk 1
-  clock_tree_synthesis -clk_nets [join [concat $taps [gated_clock_nets] pclk] " "] \
-    -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_enable -repair_clock_nets
-  hold_trunk 0
-  set_propagated_clock [all_clocks]
-  set ::clock_tree_built 1
-  read_constraints constraints/$level.func.sdc
-  estimate_parasitics -placement
-  balance_region_gates $branch_tolerance $branch_rounds
-  hang_srams_on_gates $sram_clock_gate
-  # Leaves whose registers slew past the level's limit on the estimate are
-  # split (flow/clock_balance.tcl): without this, two of tile feed 7's
-  # registers far from their leaf slewed to 157 ps (R42, trial at the
-  # clock stage).
-  source flow/clock_balance.tcl
-  split_slewed_leaves $clock_leaf_slew_cts clock_split
-  estimate_parasitics -placement
-  balance_branches $branch_tolerance $branch_rounds
-} else {
-  clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
-    -sink_clustering_enable -repair_clock_nets
-  set_propagated_clock [all_clocks]
-  set ::clock_tree_built 1
-  read_constraints constraints/$level.func.sdc
-  estimate_parasitics -placement
+  source flow/tile_clock_tree.tcl
+  build_tile_clock_tree $tile_clocks
+}
+
+set_propagated_clock [all_clocks]
+set ::clock_tree_built 1
+read_constraints constraints/$level.func.sdc
+estimate_parasitics -placement
+if {[llength $tile_clocks] > 0} {
+  balance_tile_clocks
 }
 
 # PORT REGISTERS AND LEAF SLEW
-# Sign-off keeps each port register within 47.05 ps of the mean arrival
-# and each register clock pin under 60 ps of slew at TT. The top's planned
-# tree kept its port registers within 38.3 ps of the mean on the placement
-# estimate without the moves that release 1.0 made here (R42), so they are
-# reported only, with the slowest clock pins; slow leaves are split above.
-if {[llength $tile_clocks] > 0} {
+# The tree builder balances registers against each other, not the port
+# registers against the mean that sign-off holds them to, and it leaves
+# long leaves. Both are mended here, before routing, with the level's
+# targets on the placement estimate.
+if {[info exists port_skew_target_cts]} {
   source flow/clock_balance.tcl
   estimate_parasitics -placement
-  report_port_registers $report_dir/4_cts_clock.rpt
+  move_port_registers $port_skew_target_cts 1e9
+  split_slewed_leaves $clock_leaf_slew_cts clock_split
+  estimate_parasitics -placement
 }
 detailed_placement
 

@@ -49,18 +49,10 @@ proc clock_points {text which} {
 }
 
 # TO and FROM (optional, master:pin pattern, such as
-# fakeram7_256x32:addr_in*, or pins:pattern of instance pins, such as
-# pins:compute_rst_n*/CLK) narrow the search to paths into or out of those
+# fakeram7_256x32:addr_in*) narrow the search to paths into or out of those
 # pins.
 proc cell_pins {spec} {
   lassign [split $spec :] master pattern
-  if {$master eq "pins"} {
-    set pins [get_pins -quiet [string range $spec 5 end]]
-    if {[llength $pins] == 0} {
-      error "derate report: no pin matches $spec"
-    }
-    return $pins
-  }
   set pins {}
   foreach cell [get_cells -hierarchical -filter "ref_name == $master"] {
     lappend pins {*}[get_pins -of_objects $cell -filter "name =~ $pattern"]
@@ -83,30 +75,24 @@ proc path_filters {} {
 }
 
 # Path objects don't outlive the next search, so only names and numbers
-# are kept. The search takes the filters given, or those of FROM and TO.
-proc path_report {scene side {filters ""}} {
-  if {$filters eq ""} {
-    set filters [path_filters]
-  }
+# are kept.
+proc path_report {scene side} {
+  set filters [path_filters]
   set paths [find_timing_paths -scenes $scene -path_delay $side -group_path_count 1 -sort_by_slack {*}$filters]
-  if {[llength $paths] == 0} {
-    error "derate report: no $side path at $scene for the filters given"
-  }
   set worst [lindex $paths 0]
   set slack [sta::time_sta_ui [$worst slack]]
   set endpoint [get_full_name [[$worst path] pin]]
   set from {}
-  set index [lsearch -exact $filters -from]
-  if {$index >= 0} {
-    set from [list -from [lindex $filters [expr {$index + 1}]]]
+  if {[info exists ::env(FROM)]} {
+    set from [list -from [cell_pins $::env(FROM)]]
   }
   tee -quiet -variable text [list report_checks -scenes $scene -path_delay $side \
     {*}$from -to $endpoint -format full_clock_expanded -digits 1]
-  return [list $endpoint $slack $text $from]
+  return [list $endpoint $slack $text]
 }
 
-proc launch_capture_report {scene side {filters ""}} {
-  lassign [path_report $scene $side $filters] endpoint slack text from
+proc launch_capture_report {scene side} {
+  lassign [path_report $scene $side] endpoint slack text
   set launch [clock_points $text 1]
   set capture [clock_points $text 2]
   if {[llength $launch] == 0 || [llength $capture] == 0} {
@@ -146,6 +132,10 @@ proc launch_capture_report {scene side {filters ""}} {
   # The same path with the clock paths' derate at 1.0.
   set_timing_derate -clock -early 1.0
   set_timing_derate -clock -late 1.0
+  set from {}
+  if {[info exists ::env(FROM)]} {
+    set from [list -from [cell_pins $::env(FROM)]]
+  }
   set again [lindex [find_timing_paths -scenes $scene -path_delay $side {*}$from -to $endpoint -group_path_count 1] 0]
   set undereated [sta::time_sta_ui [$again slack]]
   set_timing_derate -clock -early 0.95
@@ -154,43 +144,5 @@ proc launch_capture_report {scene side {filters ""}} {
     $undereated [expr {$undereated - $slack}]]
 }
 
-# With REGION_GATES=1 at the top, the worst path from a register into the
-# enable of a clock gate whose clock comes from the same tap of the trunk
-# (flow/top_clock_tree.tcl), at SS (setup) and FF (hold).
-if {[info exists ::env(REGION_GATES)] && $::env(REGION_GATES)} {
-  source flow/top_clock_tree.tcl
-  foreach {scene side} {ss max ff min} {
-    set worst ""
-    set worst_slack 1e9
-    foreach gate [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
-      set enable [get_pins -of_objects $gate -filter "name == ENA"]
-      set gate_branch [clock_branch [sta::sta_to_db_pin [get_pins -of_objects $gate -filter "name == CLK"]]]
-      if {$gate_branch eq ""} {
-        continue
-      }
-      foreach path [find_timing_paths -scenes $scene -path_delay $side -to $enable -group_path_count 50 \
-          -endpoint_path_count 50 -unique_paths_to_endpoint] {
-        set start [[[$path path] start_path] pin]
-        set iterm [sta::sta_to_db_pin $start]
-        if {$iterm eq "NULL" || $iterm eq "" || [clock_branch $iterm] ne $gate_branch} {
-          continue
-        }
-        set slack [sta::time_sta_ui [$path slack]]
-        if {$slack < $worst_slack} {
-          set worst_slack $slack
-          set worst [list [get_full_name $start] [get_full_name $enable] $gate_branch]
-        }
-        break
-      }
-    }
-    if {$worst eq ""} {
-      error "derate report: no register into a gate enable of its own region at $scene"
-    }
-    lassign $worst start enable branch
-    puts "register into a gate enable of its own region ($branch):"
-    launch_capture_report $scene $side [list -from [get_pins $start] -to [get_pins $enable]]
-  }
-} else {
-  launch_capture_report ss max
-  launch_capture_report ff min
-}
+launch_capture_report ss max
+launch_capture_report ff min

@@ -22,11 +22,13 @@ check_supplies
 
 write_db $out_dir/5_route.odb
 
-# EXTRACTION
+# REPORTS
 # Extraction comes after the database is written, since it drops the
-# router's patches. The stage's report runs next in a session of its own
-# (flow/report_extracted.tcl), which reads the extraction before the
-# constraints.
+# router's patches.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $out_dir/5_route.spef
+foreach corner [dict keys $corner_tags] {
+  read_spef -corner $corner $out_dir/5_route.spef
+}
+report_stage 5_route

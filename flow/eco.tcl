@@ -49,23 +49,26 @@ if {[info exists ::env(ROUTE_MODE)]} {
 
   write_db $out_dir/5_2_eco.odb
 
-  # EXTRACTION
-  # The stage's report runs after the stage in a session of its own
-  # (flow/report_extracted.tcl), which reads the extraction before the
-  # constraints.
+  # REPORTS
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
   write_spef $out_dir/5_2_eco.spef
+  foreach corner [dict keys $corner_tags] {
+    read_spef -corner $corner $out_dir/5_2_eco.spef
+  }
+  report_stage 5_2_eco
   exit
 }
 
+open_stage $out_dir/5_route.odb
+set_thread_count [expr {$level eq "eid_top" ? 14 : 12}]
+
 # PARASITICS
 # The routing stage's extraction is read, because extracting here would drop
-# the router's patches from the wires that this stage keeps. It is read
-# before the constraints, as sign-off reads them (flow/extracted.tcl).
-source flow/extracted.tcl
-open_extracted $out_dir/5_route.odb $out_dir/5_route.spef
-set_thread_count [expr {$level eq "eid_top" ? 14 : 12}]
+# the router's patches from the wires that this stage keeps.
+foreach corner [dict keys $corner_tags] {
+  read_spef -corner $corner $out_dir/5_route.spef
+}
 report_stage 5_2_eco_before
 
 set block [ord::get_db_block]
@@ -93,7 +96,65 @@ foreach net [$block getNets] {
   }
 }
 
+# CLOCK BALANCE
+# Routed, the tile tree came out later against the register tree than its
+# placement estimate, so the balance is taken again on the extracted wires.
 global_route -start_incremental
+# Each step puts one more buffer at the root of the later-needing tree, and
+# the last goes again if it made the difference larger. The new nets are
+# short and are timed without wires until they are routed.
+proc rebalance_tile_clocks {} {
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set tile_root [[$block findInst tile_clk] findITerm A]
+  lassign [clock_balance] flop_mean tile_mean
+  set difference [expr {$tile_mean - $flop_mean}]
+  if {$difference > 0} {
+    set sinks {}
+    foreach iterm [[$block findNet clk] getITerms] {
+      if {[$iterm getInst] ne [$tile_root getInst]} {
+        lappend sinks $iterm
+      }
+    }
+  } else {
+    set sinks [list $tile_root]
+  }
+  lassign [[[lindex $sinks 0] getInst] getLocation] x y
+  for {set step 0} {$step < 16} {incr step} {
+    puts [format "clock balance %d: top flops %.1f ps, tile flops %.1f ps at SS" $step $flop_mean $tile_mean]
+    set net [[lindex $sinks 0] getNet]
+    foreach sink $sinks {
+      $sink disconnect
+    }
+    set delayed [tile_tree_buffer clk_eco_delay_$step [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $net]
+    foreach sink $sinks {
+      $sink connect $delayed
+    }
+    lassign [clock_balance] flop_mean tile_mean
+    set previous $difference
+    set difference [expr {$tile_mean - $flop_mean}]
+    if {$difference * $previous > 0} {
+      continue
+    }
+    if {abs($difference) > abs($previous)} {
+      foreach sink $sinks {
+        $sink disconnect
+        $sink connect $net
+      }
+      odb::dbInst_destroy [$block findInst clk_eco_delay_$step]
+      odb::dbNet_destroy $delayed
+      lassign [clock_balance] flop_mean tile_mean
+    }
+    puts [format "clock balance: top flops %.1f ps, tile flops %.1f ps at SS" $flop_mean $tile_mean]
+    return
+  }
+  error "the trees still differ by [format %.1f $difference] ps after 16 delay buffers"
+}
+
+if {[$block findInst tile_clk] ne "NULL"} {
+  source flow/tile_clock_tree.tcl
+  rebalance_tile_clocks
+}
 
 # DESIGN REPAIR
 # On extracted wires one net of 111 loads slewed to 385 ps against the limit

@@ -72,20 +72,9 @@ set column_bus_repeater_length 90
 set column_bus_segment_limit 100.0
 
 # CLOCK TREE
-# The trunk, taps and local trees are built by flow/top_clock_tree.tcl,
-# which holds their settings.
 set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set hold_margin 5
-
-# MARGINS AFTER RECOVERY
-# The final top keeps release 1.0's margins, +7.3 ps of setup at SS and
-# +7.1 ps of hold at FF in both modes: leakage recovery keeps every
-# endpoint's hold at the smaller of its slack before and this margin, and
-# the clock round repairs to both.
-set recovery_hold_margin 7.1
-set final_setup_margin 7.3
-set final_hold_margin 7.1
 
 # The ECO round routes every signal net again from the start: the route of
 # the touched nets alone stopped on DRT-1231 in every run from R19 to R29
@@ -124,6 +113,64 @@ proc clock_source {net} {
       return [$net getName]
     }
     set net [[[$driver getInst] findITerm A] getNet]
+  }
+}
+
+# Each SRAM gets a clock buffer of its own beside its clock pin, fed in
+# parallel with the leaf buffer of the nearest flops of the same ungated
+# clock. Put on the leaf net itself, its 25 fF pin and the longer wire made
+# it 130 ps late at FF. Clock gates sit on the macro tree and are no leaves.
+proc hang_sram_clocks {sram_clocks} {
+  set block [ord::get_db_block]
+  set leaves {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set clock [$inst findITerm CLK]
+    if {$clock eq "NULL" || [$clock getNet] eq "NULL" || ![$master isSequential]
+        || [string match ICG* [$master getName]]} {
+      continue
+    }
+    set net [$clock getNet]
+    lappend leaves [list [clock_source $net] $net {*}[$inst getLocation]]
+  }
+
+  set index 0
+  foreach {iterm root} $sram_clocks {
+    lassign [$iterm getAvgXY] found x y
+    set best {}
+    set distance 1e18
+    foreach leaf $leaves {
+      lassign $leaf source net leaf_x leaf_y
+      set span [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+      if {$source eq $root && $span < $distance} {
+        set distance $span
+        set best $net
+      }
+    }
+    set sram [[$iterm getInst] getName]
+    if {$best eq ""} {
+      error "no register leaf of $root for $sram"
+    }
+    set leaf_buffer NULL
+    foreach leaf_iterm [$best getITerms] {
+      if {[$leaf_iterm isOutputSignal]} {
+        set leaf_buffer [$leaf_iterm getInst]
+      }
+    }
+    if {$leaf_buffer eq "NULL" || ![string match BUF* [[$leaf_buffer getMaster] getName]]} {
+      error "the leaf [$best getName] of $sram has no buffer driving it"
+    }
+
+    set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] sram_clkbuf_$index]
+    set net [odb::dbNet_create $block sram_clk_$index]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [[$leaf_buffer findITerm A] getNet]
+    [$buffer findITerm Y] connect $net
+    $iterm connect $net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    puts "$sram/clk beside [$leaf_buffer getName], whose flops are [format %.1f [expr {$distance / 1000.0}]] um away"
+    incr index
   }
 }
 

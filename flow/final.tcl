@@ -21,12 +21,13 @@ write_def $out_dir/6_final.def
 write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $out_dir/6_final.v
 
 # EXTRACTION
-# The stage's report runs after this session in one of its own
-# (flow/report_extracted.tcl), which reads the extraction before the
-# constraints.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $out_dir/6_final.spef
+foreach corner [dict keys $corner_tags] {
+  read_spef -corner $corner $out_dir/6_final.spef
+}
+report_stage 6_final
 
 # GDS
 # The layer file gets absolute LEF paths, since KLayout reads relative ones

@@ -27,12 +27,6 @@ stage_out = $(if $(filter eco,$(1)),5_2_eco,$(if $(filter leakage,$(1)),5_3_leak
 final_db = $(call stage_out,$(final_from_$(1)))
 leakage_db = $(call stage_out,$(leakage_from_$(1)))
 
-# A routed stage's report, in a session after the stage's own, reads the
-# extraction before the constraints: $(1) level, $(2) database and SPEF
-# name, $(3) report name.
-report_inputs = flow/extracted.tcl flow/report_extracted.tcl
-report_extracted = env LEVEL=$(1) DATABASE=build/$(1)/$(2).odb SPEF=build/$(1)/$(2).spef STAGE=$(3) $$(OPENROAD) flow/report_extracted.tcl
-
 # Inputs of every physical stage of a level.
 flow_inputs = flow/common.tcl flow/$(1).tcl constraints/$(1).func.sdc
 macro_gds_eid_top = build/eid_tile/6_final.gds
@@ -63,7 +57,7 @@ $(1)-place: $(1)-floorplan
 	  -- env LEVEL=$(2) $$(OPENROAD) flow/place.tcl
 
 $(1)-cts: $(1)-place
-	$$(STAGE) $(2)/cts --inputs build/$(2)/3_place.odb $(call flow_inputs,$(2)) flow/cts.tcl flow/top_clock_tree.tcl flow/clock_balance.tcl \
+	$$(STAGE) $(2)/cts --inputs build/$(2)/3_place.odb $(call flow_inputs,$(2)) flow/cts.tcl flow/tile_clock_tree.tcl flow/clock_balance.tcl \
 	  --outputs build/$(2)/4_cts.odb --log build/$(2)/logs/4_cts.log \
 	  -- env LEVEL=$(2) $$(OPENROAD) flow/cts.tcl
 
@@ -73,15 +67,15 @@ $(1)-groute: $(1)-cts
 	  -- env LEVEL=$(2) $$(OPENROAD) flow/groute.tcl
 
 $(1)-route: $(1)-groute
-	$$(STAGE) $(2)/route --inputs build/$(2)/5_1_grt.odb $(call flow_inputs,$(2)) flow/droute.tcl $(report_inputs) \
+	$$(STAGE) $(2)/route --inputs build/$(2)/5_1_grt.odb $(call flow_inputs,$(2)) flow/droute.tcl \
 	  --outputs build/$(2)/5_route.odb --log build/$(2)/logs/5_route.log \
-	  -- sh -c 'env LEVEL=$(2) $$(OPENROAD) flow/droute.tcl && $(call report_extracted,$(2),5_route,5_route)'
+	  -- env LEVEL=$(2) $$(OPENROAD) flow/droute.tcl
 
 $(1)-eco: $(1)-route
 	$$(STAGE) $(2)/eco --inputs build/$(2)/5_route.odb build/$(2)/5_route.spef $(call flow_inputs,$(2)) \
-	  flow/eco.tcl $(report_inputs) \
+	  flow/eco.tcl flow/tile_clock_tree.tcl \
 	  --outputs build/$(2)/5_2_eco.odb --log build/$(2)/logs/5_2_eco.log \
-	  -- sh -c 'env LEVEL=$(2) $$(OPENROAD) flow/eco.tcl && $(call report_extracted,$(2),5_2_eco,5_2_eco)'
+	  -- env LEVEL=$(2) $$(OPENROAD) flow/eco.tcl
 
 $(1)-timing: $(1)-eco
 	$$(STAGE) $(2)/timing --inputs build/$(2)/5_2_eco.odb build/$(2)/5_2_eco.spef $(call flow_inputs,$(2)) \
@@ -91,7 +85,7 @@ $(1)-timing: $(1)-eco
 
 $(1)-leakage: $(1)-$(leakage_from_$(2))
 	$$(STAGE) $(2)/leakage --inputs build/$(2)/$(call leakage_db,$(2)) build/$(2)/$(basename $(call leakage_db,$(2))).spef \
-	  $(call flow_inputs,$(2)) constraints/$(2).shift.sdc flow/leakage.tcl flow/slew_takeback.tcl flow/extracted.tcl \
+	  $(call flow_inputs,$(2)) constraints/$(2).shift.sdc flow/leakage.tcl flow/slew_takeback.tcl \
 	  --outputs build/$(2)/5_3_leakage.odb --log build/$(2)/logs/5_3_leakage.log \
 	  -- env LEVEL=$(2) DATABASE=build/$(2)/$(call leakage_db,$(2)) $$(OPENROAD) flow/leakage.tcl
 
@@ -104,11 +98,9 @@ $(1)-clocks: $(1)-leakage
 
 $(1)-final: $(1)-$(final_from_$(2))
 	$$(STAGE) $(2)/final --inputs build/$(2)/$(call final_db,$(2)) $(call flow_inputs,$(2)) flow/final.tcl $(macro_gds_$(2)) \
-	  $(report_inputs) \
 	  --outputs build/$(2)/6_final.odb build/$(2)/6_final.gds build/$(2)/6_final.v build/$(2)/6_final.def \
 	  --log build/$(2)/logs/6_final.log \
-	  -- sh -c 'env LEVEL=$(2) DATABASE=build/$(2)/$(call final_db,$(2)) $$(OPENROAD) flow/final.tcl \
-	  && $(call report_extracted,$(2),6_final,6_final)'
+	  -- env LEVEL=$(2) DATABASE=build/$(2)/$(call final_db,$(2)) $$(OPENROAD) flow/final.tcl
 
 # Each corner is written in a session of its own.
 $(1)-views: $(1)-$(4)

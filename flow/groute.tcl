@@ -9,39 +9,45 @@ global_route -verbose -congestion_iterations 100 \
 
 estimate_parasitics -global_routing
 
-# LEAF SLEW
-# Sign-off holds every register clock pin to 60 ps of slew at TT. This
-# estimate read R29's worst register clock pin at 84.0 ps at SS where the
-# routed top read 71.4 ps at TT, so a leaf whose registers slew past the
-# level's limit at SS here gets the next larger clock buffer, or at the
-# largest is split beside its buffer (flow/clock_balance.tcl). The top's
-# planned tree left leaves at up to 75.8 ps at SS on the placement
-# estimate (R42). After each change the nets are routed again and the
-# parasitics estimated afresh, from the placement estimate first, since
-# the resizer otherwise stops on the changed nets (EST-0104), three rounds
-# at most. Release 1.0 also moved port registers here. The planned tree
-# kept them within 38.1 ps of the mean at the clock stage, and here they
-# are reported only (end of the stage); on R42's estimate the drop count's
-# synchronizer inputs at the west end read +50.5 ps (limit 47.05), which
-# is open, and the clock round after recovery still moves a port register
-# that the routed top puts past the limit.
-if {[info exists clock_leaf_slew_grt]} {
+# PORT REGISTERS AND LEAF SLEW, AGAIN
+# The clock stage balances on the placement estimate, which read a leaf of
+# port registers 34 ps earlier than its routed arrival on R29's top (the
+# wire into its buffer); the global-route estimate read it within 1 ps,
+# and R29's worst clock-pin slew 3 ps above the routed figure at TT. Port
+# registers still off the level's target move to a copy of a leaf buffer
+# near the mean, those far before it that have no such leaf get one buffer
+# more, and leaves past the level's slew target at SS get a larger
+# buffer, or are split beside it. Copies and splits stand beside the buffer
+# they copy, since a buffer placed away from it lengthened the feeding net
+# and made an SRAM clock 100 ps late (R34). After each change the nets are
+# routed again and the parasitics estimated afresh, from the placement
+# estimate first, since the resizer otherwise stops on the changed nets
+# (EST-0104), and the balance is measured again, three rounds at most.
+proc route_again {} {
+  global report_dir
+  detailed_placement
+  global_route -congestion_iterations 100 \
+    -congestion_report_file $report_dir/5_congestion_balanced.rpt
+  estimate_parasitics -placement
+  estimate_parasitics -global_routing
+}
+if {[info exists port_skew_target_grt]} {
   source flow/clock_balance.tcl
   for {set round 1} {$round <= 3} {incr round} {
-    set fixed [fix_slewed_leaves $clock_leaf_slew_grt clock_split_grt$round]
-    # A buffer of the balance left driving nothing has a net of one pin,
-    # which the global router gives no guide and the detailed router stops
-    # on (DRT-0222, R37 and R42).
+    set moved [move_port_registers $port_skew_target_grt 1e9 clock_port_grt$round]
+    incr moved [delay_early_registers $port_skew_early_grt clock_delay_grt$round]
     remove_idle_clock_buffers
-    puts "clock balance: round $round, $fixed leaves changed"
-    if {$fixed == 0} {
+    if {$moved > 0} {
+      route_again
+    }
+    set fixed [fix_slewed_leaves $clock_leaf_slew_grt clock_split_grt$round]
+    if {$fixed > 0} {
+      route_again
+    }
+    puts "clock balance: round $round, $moved port registers moved, $fixed leaves changed"
+    if {$moved + $fixed == 0} {
       break
     }
-    detailed_placement
-    global_route -congestion_iterations 100 \
-      -congestion_report_file $report_dir/5_congestion_balanced.rpt
-    estimate_parasitics -placement
-    estimate_parasitics -global_routing
   }
 }
 
@@ -58,7 +64,6 @@ write_db $out_dir/5_1_grt.odb
 
 estimate_parasitics -global_routing
 report_stage 5_global_route
-if {$level eq "eid_top"} {
-  source flow/clock_balance.tcl
+if {[info exists port_skew_target_grt]} {
   report_port_registers $report_dir/5_global_route.rpt
 }

@@ -1,25 +1,23 @@
 source flow/common.tcl
 set ::clock_tree_built 1
-source flow/extracted.tcl
+open_stage $::env(DATABASE)
 set start_time [clock seconds]
 
 # LEAKAGE RECOVERY
 # Cells move towards RVT by slack on the routed database. The Vt flavours of
 # a cell share their layout, so no wire changes and nothing is routed here.
 # A moved cell must keep the smaller of its own setup slack before and a
-# margin, and the smaller of its own hold slack before and the level's hold
-# margin (recovery_hold_margin, zero where the level sets none), and so must
+# margin, and the smaller of its own hold slack before and zero, and so must
 # every endpoint in both modes.
 set setup_floor_margin 20.0
-set hold_floor_margin [expr {[info exists recovery_hold_margin] ? $recovery_hold_margin : 0.0}]
 
 # PARASITICS
 # The stage that wrote the database extracted it afterwards. Extracting here
-# would drop the router's patches from the database written below. The
-# extraction is read before the constraints, as sign-off reads them
-# (flow/extracted.tcl).
+# would drop the router's patches from the database written below.
 set spef [file rootname $::env(DATABASE)].spef
-open_extracted $::env(DATABASE) $spef
+foreach corner [dict keys $corner_tags] {
+  read_spef -corner $corner $spef
+}
 
 # MODES
 # Recovery is timed in both sign-off modes, with scan_en held low (func) and
@@ -174,14 +172,14 @@ proc mode_slacks {} {
 
 # ENDPOINT FLOORS
 # Every endpoint keeps the smaller of its slack before and the margin (setup)
-# or the hold margin (hold). A path below its floor gets back the cells of this round
+# or zero (hold). A path below its floor gets back the cells of this round
 # on its nets and on every net of its cells, which covers side loads and the
 # clock pins of flops on the same leaf. Incremental timing differs from the
 # full timing of the floors in the last digits, so 0.01 ps is allowed.
 set rounding 0.01
 set checks {}
 foreach mode $modes {
-  lappend checks ss_$mode max $setup_floor_margin ff_$mode min $hold_floor_margin
+  lappend checks ss_$mode max $setup_floor_margin ff_$mode min 0.0
 }
 
 proc endpoint_slacks {scene side limit} {
@@ -308,7 +306,7 @@ foreach {scene side limit} $checks {
 }
 foreach inst $candidates {
   set cell_setup_floor($inst) [expr {min([cell_slack $inst max], $setup_floor_margin)}]
-  set cell_hold_floor($inst) [expr {min([cell_slack $inst min], $hold_floor_margin)}]
+  set cell_hold_floor($inst) [expr {min([cell_slack $inst min], 0.0)}]
 }
 puts "leakage recovery: [llength $candidates] candidates, $clock_drivers clock drivers kept, flavours before [vt_counts]"
 report_slacks before $slacks_before
