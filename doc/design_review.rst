@@ -249,13 +249,7 @@ run and passed is kept in the README's list of what is open.
        carry the change: the worst setup path shares 110.7 ps of clock and
        the derate costs it 52.4 ps. On R40's final top, the released one:
        the worst setup path shares 134.9 ps and the derate costs it
-       44.3 ps, and 56.4 ps on the worst SRAM address path. From release
-       1.1 on the top's tree is built by plan (specification, Clock
-       distribution), with each SRAM clocked beside its ring slice's
-       ingress gate: after the clock stage of R42 the derate costs the
-       worst SRAM address path 7.7 ps at SS and 4.8 ps at FF, and the
-       worst setup path, which crosses regions, 42.2 ps. The final top's
-       figures are open (release 1.1 run).
+       44.3 ps, and 56.4 ps on the worst SRAM address path.
    * - R21
      - high
      - The flow never measured port skew or clock-pin slew at TT, which
@@ -299,17 +293,12 @@ run and passed is kept in the README's list of what is open.
      - The timing round and the clock round open their databases with the
        parasitics read before the constraints (``flow/extracted.tcl``); the
        timing round leaves a cell under 10 ps of hold slack at its flavour.
-       From release 1.1 on, the ECO round and leakage recovery open their
-       databases the same way, and the detailed route's, the ECO round's
-       and the final stage's reports run in a session of their own after
-       the stage (``flow/report_extracted.tcl``).
+       The ECO round, the detailed route's report and the final stage's
+       report keep the old order; the ECO round is followed by the timing
+       round.
      - R40: the timing round and the leakage stage, which reads its modes
        as sign-off does, both read +7.3 ps of setup and +6.7 ps of hold.
-       R40's top then gave ``SIGNOFF PASS`` with +7.3 ps of setup. R42:
-       the tile, rebuilt through every stage with the new order, is byte
-       for byte release 1.0's tile (databases, netlist, DEF and views).
-       The top's routed stages with the new order have not yet run
-       (release 1.1 run, open).
+       R40's top then gave ``SIGNOFF PASS`` with +7.3 ps of setup.
    * - C1
      - high
      - A plan that held a tile feed into its tile to the 20 ps derate
@@ -318,50 +307,52 @@ run and passed is kept in the README's list of what is open.
        in its released view) is not shared with the feed register's local
        tree of about 239 ps, so the derate costs every feed bit of all
        eight tiles at least 22 to 25 ps, whatever the trunk.
-     - Tile feed into tile and tile into merge are held to about 26 ps and
-       to their slack; the 20 ps figure covers only paths inside one local
-       tree (SRAM address, register into a gate enable of its region).
-     - Open: ``flow/derate_report.tcl`` (``FROM``/``TO`` on the tile's pins)
-       on the final top of the release 1.1 run, at SS and FF.
+     - A tree built by plan holds tile feed into tile and tile into merge
+       to about 26 ps and to their slack; the 20 ps figure covers only
+       paths inside one local tree (SRAM address, register into a gate
+       enable of its region). Not in the flow: the flow builds release
+       1.0's tree (specification, Clock distribution).
+     - Open. The planned tree is kept at commit ``ac5eb53`` only.
    * - C2
      - high
-     - The top's worst setup path in 1.0 is the compute reset into pair
-       merge 3's gate enable at the east end (+7.3 ps, 44.3 ps of derate).
-       Every gate enable takes the compute reset, so the path crosses
-       regions, parts at the trunk's root, and at a 500 ps mean still pays
-       about 35 to 45 ps.
+     - The top's worst setup path in release 1.0 is the compute reset into
+       pair merge 3's gate enable at the east end (+7.3 ps, 44.3 ps of
+       derate). Every gate enable takes the compute reset, so the path
+       crosses regions, parts at the trunk's root, and at a 500 ps mean
+       still pays about 35 to 45 ps.
      - Reset-to-enable paths are listed as cross-region and reported with
        their shared and unshared clock. The reset register may take its
        clock from the trunk at the gates' level, with its hold at FF into
-       the synchronous resets checked.
-     - Open. R42 at the clock stage: the worst setup path is no longer the
-       reset's but a centre register into the drop count synchronizer at
-       the west end (north_0), +1.7 ps, sharing 139.2 ps of clock, derate
-       42.2 ps; the reset register stays on the centre's tree. The final
-       top's figures come from the release 1.1 run.
+       the synchronous resets checked. Not in the flow.
+     - Open. On the planned tree at the clock stage (R42, commit
+       ``ac5eb53``) the worst setup path was a centre register into the
+       drop count synchronizer at the west end, +1.7 ps, sharing 139.2 ps
+       of clock, derate 42.2 ps.
    * - C3
      - high
      - One region per tile spanning the tile row (feed bank north, merge
        south) puts the builder's first branch point over the tile, where it
-       is legalized into a channel on a longer net; 1.0 saw this as 160 ps
-       between neighbouring tiles and an SRAM clock 100 ps late (R34). The
-       final merge's output registers are port registers and would leave
-       the 47.05 ps port skew.
-     - Each tile's north and south halves are separate regions with their
-       own taps; the south tap's drop runs down a channel.
-     - R42 at the clock stage: port registers within -15.2 / +38.3 ps of
-       the mean at SS and FF on the placement estimate, the eight tiles'
-       flops within 2.9 ps of each other at SS. Port skew by sign-off's
-       clocks check on the final top is open (release 1.1 run).
+       is legalized into a channel on a longer net; release 1.0 saw this as
+       160 ps between neighbouring tiles and an SRAM clock 100 ps late
+       (R34). The final merge's output registers are port registers and
+       would leave the 47.05 ps port skew.
+     - A tree built by plan splits each tile's north and south halves into
+       regions with their own taps; the south tap's drop runs down a
+       channel. Not in the flow.
+     - Open. R42 at the clock stage (commit ``ac5eb53``): port registers
+       within -17.0 / +17.2 ps of the mean at SS and FF on the placement
+       estimate. A clean ``make signoff`` of ``63ddc3e``, which carried
+       that tree, stopped at the clock round after leakage recovery with
+       register clock pins over 60 ps of slew at TT; the planned tree has
+       no sign-off.
    * - C4
      - medium
-     - Recovery must leave +7.3 ps of setup and +7.1 ps of hold, but 1.0's
-       clock round runs after it and repaired the paths it changed to 2 ps
+     - Recovery must leave +7.3 ps of setup and +7.1 ps of hold, but the
+       clock round runs after it and repairs the paths it changes to 2 ps
        margins, so the final top could sign off near 2 ps wherever the
        round acts.
-     - Leakage recovery keeps every endpoint's hold at the smaller of its
-       slack before and 7.1 ps at the top (``recovery_hold_margin``), and
-       the clock round repairs to +7.3 / +7.1 ps (``final_setup_margin``,
-       ``final_hold_margin``).
-     - Open: the final top's setup and hold in sign-off, against 1.0's, in
-       the release 1.1 run.
+     - Leakage recovery would keep every endpoint's hold at the smaller of
+       its slack before and 7.1 ps, and the clock round would repair to
+       +7.3 / +7.1 ps. Not in the flow.
+     - Open. In R40 and R41 the clock round changed nothing, so the
+       released top's margins are recovery's.

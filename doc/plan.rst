@@ -793,83 +793,59 @@ Clock distribution
 ------------------
 
 The tile has its own tree with a target insertion delay carried in its timing
-view. The top's ``clk`` distribution is built by plan (``flow/top_clock_tree.tcl``,
-from release 1.1 on): a trunk from the clock port to a tap for each region,
-and the tree builder's local tree from each tap. Flat timing of the top with
+view. The top's tree is balanced to the tiles' internal flops, not to their
+``clk`` pins, and the SRAMs' clock pins are balanced with the ring-slice
+flops rather than put on a separate macro tree. Flat timing of the top with
 all tiles is the check.
 
-Regions follow the data:
-
-* ``north_T``, tile ``T``'s feed bank (every ``gen_tile[T]`` register,
-  wherever placed).
-* ``edge_T``, the other ``clk`` registers of the north band beyond the SRAM
-  row over tile ``T`` (at the west end, the drop count and its synchronizer
-  inputs beside the APB slave), with a tap at their centre from tile
-  ``T``'s column node. On tile feed 0's region they arrived 53.5 ps after
-  the mean on the global route's estimate and slewed to 78.7 ps at SS; as a
-  region of their own, port registers lay within 17.2 ps of the mean and no
-  clock pin slewed past 56.8 ps at SS after the clock stage (R42, trial E;
-  global route not yet run on it).
-* ``south_T``, the south band over tile ``T``'s stretch (its pair, quad or
-  final merge); a clock gate's registers go with their gate.
-* ``centre``, the north band over the SRAM row and 20 um past each end: the
-  ring slices with their SRAMs, the sequencer and the configuration.
-
-Trunk. From the clock port at the north edge centre, a binary tree of
-``INVx13`` (SLVT) runs east-west on the spine midway between the tiles' top
-edge and the SRAM row, with equal lengths on both sides of every node and a
-repeater at most 60 um from the last, to a column node above each tile's
-clock pin: eight inverters from the port to every column, so each column is
-upright. With the same tree built of ``BUFx12`` the tiles' flops arrived at
-635 ps at SS (LVT) and 577 ps (SLVT), and with the inverters at 519 ps (R42,
-before any balance). Each column
-node drives three ``BUFx12`` (SLVT): one above the tile's clock pin, the
-north tap (reached through repeaters along the spine, at the centre of the
-region's registers, each clock gate counted as the registers behind it),
-and the south drop, a buffer above the channel next to the tile nearer the
-centre of the south region's registers, whose wire runs down the channel to
-the south tap below the tile row (no cell sits over a tile or in a
-channel). The centre's tap hangs from the column node nearest the centre of
-its registers, so that its clock passes the same trunk as every other
-region's: from the root through delay buffers instead, it arrived 40 ps
-before the other regions at FF when balanced with them at SS (R42). The
-trunk's buffers are held in place while the tree builder runs, since the
-builder moves the driver of every net it starts from.
-
-Local trees. The tree builder starts from the taps, the clock gates' outputs
-and ``pclk`` only (``-clk_nets``). In each region it puts the clock gates on
-a tree of their own beside the ungated registers' tree, joined at the tap,
-and does not allow for the gates' own subtrees. So in each region the
-registers behind each gate and the ungated registers are brought to the
-latest of them at SS by delay buffers, ahead of a gate's clock pin or ahead
-of the ungated registers' tree. Each SRAM is then clocked from the clock net
-of its ring slice's ingress gate, whose registers launch its address,
-through a buffer beside the gate and one or more beside the SRAM, until it
-arrives with the gate's registers at SS. A leaf whose registers slew past
-45 ps at SS on the estimate is split.
-
-Balance. Every branch (the tiles' flops, counted from the clock pin plus the
-mean of the view's shortest and longest clock tree paths, and each region's
-registers and SRAMs) is then brought to the latest branch's mean arrival at
-SS by delay buffers at its head: first as many as the difference asks for,
-less one, then one at a time while a branch is more than 12 ps early, with
-the target held from the first measure. The global route stage gives a leaf
-whose registers slew past 60 ps at SS on its estimate the next larger
-clock buffer, or splits it beside its buffer.
+The tree builder's own macro tree for the tiles was routed across the tile
+row and skewed neighbouring tiles by 160 ps. The tiles' clock pins therefore
+get a binary tree of their own in the north band, with equal lengths on
+both sides of every branch and repeaters at most 60 um apart. It is
+balanced against the register tree by delay buffers at the root of the
+earlier of the two, counting a tile's flops from its clock pin plus the mean
+insertion delay of its SS view.
 
 Sign-off keeps every register on a port path within 5% of the period
-(47.05 ps) of the mean arrival at every corner, and every register clock pin
-under 60 ps of slew at TT. Release 1.0, whose tree was the builder's over
-the whole strip with the tiles' pins on a tree of their own, moved port
-registers between leaves and split leaves at the clock, global route and
-clock rounds to meet both. The planned tree holds the port registers within
--15.2 and +38.3 ps of the mean at SS and FF after the clock stage (R42), so
-the clock and global route stages no longer move them; on the global
-route's estimate the drop count's synchronizer inputs at the west end read
-+50.5 ps (R42), which is open. The clock round after leakage recovery
-still measures both on the routed top and acts only where sign-off would
-fail, and repairs the paths it changes to the final margins (+7.3 ps of
-setup at SS, +7.1 ps of hold at FF).
+(47.05 ps) of the mean arrival at every corner, and every register clock
+pin under 60 ps of slew at TT. The tree builder does not see either rule,
+and in R29 it left four ring slices' start registers 72.8 ps late and one
+tile feed leaf at 67.0 ps at TT. The clock stage at the top therefore
+mends both before routing, on the placement estimate. A port register
+more than 20 ps off the mean moves to the nearest leaf of the same clock
+source, within 60 um, whose registers lie within 10 ps of the mean; R29's
+start registers read 34 ps later routed than on the estimate, hence the
+tight target. A leaf whose registers slew past 45 ps at SS on the
+estimate is split, and the half of its registers farther from its buffer
+gets a buffer of the same size at their centre, fed from the same net.
+
+The global route stage takes both again on its own estimate, which read
+R29's late leaf within 1 ps of its routed arrival; the placement estimate
+had missed 28 to 34 ps in the wire into such a leaf's buffer (R34). A
+port register more than 25 ps off the mean gets a buffer of its own, the
+smallest clock buffer, beside the buffer of the nearest leaf within
+60 um whose registers lie near the mean, fed from the same net. A port
+register more than 35 ps before the mean with no such leaf gets one
+buffer more, beside its leaf's buffer and fed from that leaf. A leaf whose
+registers slew past 60 ps at SS on the estimate (about 50 ps at TT once
+routed, from R29's figures) gets the next larger clock buffer, or at the
+largest is split beside its buffer. Every new buffer stands beside the
+one it copies, since one placed away from it lengthened the feeding net
+and made an SRAM clock 100 ps late (R34). After each change the nets are
+routed globally again and measured, three rounds at most, before the
+stage's timing repair. A buffer of the balance whose registers have all
+moved on to another is removed with its net, since a net of one pin gets
+no guide and stops the detailed route (DRT-0222, R37).
+
+After leakage recovery a clock round measures the same on the routed top
+at SS, FF and TT, as sign-off does, and acts only 1 ps inside sign-off's
+limits (46.05 ps for port registers, 59 ps of slew at TT), since any
+change costs a detailed route of the recovered top, which can stop on an
+untouched pin (DRT-1231, R31). It gives port registers buffers of their
+own and slewed leaves a larger buffer, as the global route stage does,
+repairs the changed paths with 2 ps margins and routes only the touched
+nets; with nothing to change it routes nothing. It stops where a register
+stays over sign-off's limits.
 
 Timing budgets
 --------------

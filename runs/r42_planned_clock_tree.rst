@@ -1,8 +1,10 @@
 R42: the top's clock distribution by plan, to global route
 ==========================================================
 
-Release 1.1 rebuilds the top's ``clk`` distribution as the specification's
-section Clock distribution now describes it (``flow/top_clock_tree.tcl``).
+Release 1.1 was to rebuild the top's ``clk`` distribution as the
+specification's section Clock distribution described it at commit
+``ac5eb53`` (``flow/top_clock_tree.tcl`` there). The flow on main no longer
+carries it: its scripts are release 1.0's again.
 R42 is the work of one session on a new machine: the build folder started
 empty, from commit ``c997dea`` (release 1.0's flow), and the flow's changes
 were made and judged stage by stage on that build. No stage after global
@@ -129,7 +131,8 @@ SS), since its local tree, with 30 clock gates over the SRAM row's 200 um,
 takes about 260 ps from its tap, and the configuration's staging gate
 (283 registers) is its latest group.
 
-Run 2's arrivals by kind (``flow/clock_report.tcl``, placement estimate)::
+Run 2's arrivals by kind (``flow/clock_report.tcl`` at ``ac5eb53``, placement
+estimate)::
 
   corner  kind             sinks      min     mean      max
   ss      register           575    549.2    572.9    651.3

@@ -110,43 +110,24 @@ makes. R41 gave `SIGNOFF PASS eid_tile: 27 passed` and `SIGNOFF PASS eid_top:
 stopped by the end of the session. The release runs and R41 are
 recorded in runs/r41_release.rst.
 
-## Release 1.1, paused
+## The top's clock tree by plan, not in the flow
 
-Work on release 1.1 stopped after run R42 and has not resumed; what follows
-is where it stands. Release 1.1 rebuilds the top's `clk` distribution by plan (specification,
-Clock distribution; `flow/top_clock_tree.tcl`): an inverter trunk from the
-clock port to a column node above each tile, a tap for each region (each
-tile's feed bank in the north band, each tile's share of the south band
-with its tap dropped down a channel, and the centre), the tree builder's
-local tree from each tap, the gates balanced against the ungated registers
-inside each region, each SRAM clocked beside its ring slice's ingress gate,
-and every branch balanced at its head. RTL, constraints, outline, pins,
-limits and the locked bench are release 1.0's, and the tile is byte for
-byte release 1.0's tile (R42). The routed stages now read the parasitics
-before the constraints (review row R22), and leakage recovery and the clock
-round keep the final top at release 1.0's margins (review row C4).
-
-Main from the commit that carries this section has been run only to the
-top's global route (R42, runs/r42_planned_clock_tree.rst): its figures are
-on wire estimates and nothing of it is signed off. After the clock stage
-the derate costs the worst SRAM address path 7.7 ps at SS (56.4 ps in
-1.0), the top's registers arrive at 574 ps on average at SS (664 ps in 1.0;
-the aim is about 500), port registers lie within 38.1 ps of the mean, and
-the worst setup path, which crosses regions, pays 42.2 ps (44.3 ps in 1.0).
-On the global route's estimate the drop count's synchronizer inputs at the
-west end arrived 53.5 ps after the mean (limit 47.05 ps); the last commit
-of R42 gives the north band's ends regions of their own, which after the
-clock stage holds port registers within 17.2 ps of the mean and clock pins
-under 56.8 ps at SS (R42, trial E), and whose global route has not run.
-The release run (a clean `make signoff SIGNOFF_FLAGS=--record`, `make
-handoff`, `signoff run --release`) has not been made. Release 1.0 is built
-from its own commit.
+The flow on main builds release 1.0's top: every script under `flow/` is
+byte for byte that of `ece76f4`. A tree built by plan (an inverter trunk
+from the clock port to a column node above each tile, a tap for each
+region, the tree builder's local tree from each tap, each SRAM clocked
+beside its ring slice's ingress gate) is kept at commit `ac5eb53` only,
+with its run record (R42, runs/r42_planned_clock_tree.rst). It was judged
+on wire estimates up to global route, and a clean `make signoff` of
+`63ddc3e`, which carried it, stopped at the clock round after leakage
+recovery with register clock pins over 60 ps of slew at TT, so it has no
+sign-off. Review rows C1 to C4 hold what it was to mend; they are open.
 
 ## Status
 
 Closed:
-- Specification, interface, review table (rows R1 to R22, and C1 to C4 of
-  release 1.1's plan) and the notes for
+- Specification, interface, review table (rows R1 to R22; rows C1 to C4, on the
+  tree by plan, are open) and the notes for
   chip integration (doc/integration.rst, with R40's figures, which `make
   integration-figures` writes from a finished build).
 - RTL of both levels at full size, four window engines, frozen at commit
@@ -162,12 +143,11 @@ Closed:
   netlists (`make check-scan`).
 - The outline is held fixed from the specification's outline table, and
   both levels are at their locked die-area caps.
-- Both levels' sign-off (R40, release 1.0), after leakage recovery at both
-  levels with the Vt mix met at every level and timing met after it at SS,
-  TT and FF in both modes. In release 1.0 the clock stage and the global
-  route stage balance port registers and split slow leaves, and a clock
-  round after recovery measures the routed top as sign-off does (review
-  row R21).
+- Both levels' sign-off (R40), after leakage recovery at both levels with
+  the Vt mix met at every level and timing met after it at SS, TT and FF in
+  both modes. The clock stage and the global route stage balance port
+  registers and split slow leaves, and a clock round after recovery
+  measures the routed top as sign-off does (review row R21).
 - The units' places at the top: the APB slave at the west end and each
   pair merge under its tile pair, held by anchors that move their
   registers before the chains are stitched (R27); `make check-floorplan`
@@ -181,15 +161,11 @@ Closed:
   Liberty and SDC once into OpenSTA.
 
 Open:
-- Release 1.1 (above), paused: the top on main has run to global route only. The
-  stages after it (detailed route, ECO and timing rounds, recovery with
-  its new hold floor, the clock round with its new margins, final), the
-  release run, the hand-off and the integration figures of the new tree
-  are not done. The derate on a register into a gate enable of the
-  centre reads 23.3 ps after the clock stage against the 20 ps figure,
-  and the insertion delay 574 ps against the aim of about 500 ps (R42).
-- Review rows C1 to C4 (release 1.1's plan) wait for the release 1.1 run;
-  R22's new reading order has run on the tile only.
+- The ECO round and the reports of the detailed route and final stages
+  still read the constraints before the parasitics, so their port paths
+  are judged from a reference pin picked without wires (review row R22).
+  The timing round after the ECO round, the leakage stage and the clock
+  round read them as sign-off does.
 - At the global route stage, the closing incremental global route reads
   setup and clock slew worse than a full global route of the same
   database (R37's: -39.7 against -12.5 ps; R39's slowest leaf: 72.7
@@ -200,12 +176,19 @@ Open:
   access point (DRT-1231) in every run of the top from R19 to R29, so the
   top's ECO round routes every signal net again, and the timing round by
   Vt flavour takes back what that costs (R26).
-- The top's clock tree in release 1.0: the tree builder put the 53 clock
-  gates on a tree of their own beside the registers' tree, joined only at
-  the root; on R40's final top the derate costs the worst SRAM address
-  path 56.4 ps at SS and the worst setup path 44.3 ps
-  (runs/r41_release.rst). Release 1.1's planned tree (above) is the fix;
-  its final figures are open.
+- The top's clock tree. The tree builder puts the 53 clock gates on a tree
+  of their own beside the registers' tree, and the two join only at the
+  root, so the SRAM address paths share little of their clock path. On
+  R40's final top the worst of them at SS shares 134.9 ps of a 726.9 ps
+  launch clock, and the 5% derate costs it 56.4 ps of setup (+9.0 ps
+  left); at FF it costs the worst hold path into an SRAM address 34.6 ps.
+  The top's worst setup path (`compute_rst_n` into pair merge 3's select
+  gate) pays 44.3 ps for the same reason (`flow/derate_report.tcl`,
+  runs/r41_release.rst). Feeding each SRAM's
+  clock from the net that feeds its ring slice's ingress gate cut the
+  setup cost to 11 ps after the clock stage (R30, trial S), but no full
+  run has carried it. The tree by plan (above) carries it and has no
+  sign-off; review rows C1 to C4 are open.
 - Scan shift writes random words into the SRAMs, since their enables are not
   gated by `scan_en` (review row R15); the integration notes ask for a table
   reload after any scan test.
@@ -237,11 +220,9 @@ in about 34 minutes.
 | `make handoff` | the views for chip integration in `build/handoff/`: GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, stand-alone SDCs, Vt shares, leakage and a manifest, each Liberty and SDC read once into OpenSTA |
 | `make top-eco` | the ECO round on the top's routed database |
 | `make tile-leakage`, `top-leakage` | leakage recovery on a level's last routed database |
-| `make top-clocks` | the clock round on the top's recovered database: where a port register or a register clock pin is within 1 ps of sign-off's port-skew or TT clock-slew limit, the register gets a buffer of its own near the mean or the leaf a larger buffer, the changed paths are repaired to the final margins (+7.3 ps setup, +7.1 ps hold), touched nets are routed, and the result is measured against both limits |
+| `make top-clocks` | the clock round on the top's recovered database: where a port register or a register clock pin is within 1 ps of sign-off's port-skew or TT clock-slew limit, the register gets a buffer of its own near the mean or the leaf a larger buffer, touched nets are routed, and the result is measured against both limits |
 | `make images` | pictures of both final layouts and the top's floorplan, copied by hand to `doc/images` |
 | `make integration-figures RUN=...` | the integration notes' tables from a finished build into `doc/integration_figures.rst` |
-| `env LEVEL=eid_top DATABASE=... SPEF=... openroad -exit flow/derate_report.tcl` | where the worst setup and hold paths' clock paths part, and what the derate costs there (`SPEF=placement` after the clock stage; `TO` or `FROM` as `master:pin` or `pins:pattern`; `REGION_GATES=1` for the worst register into a gate enable of its own region) |
-| `env LEVEL=eid_top DATABASE=... SPEF=... [CORNER=tt] openroad -exit flow/clock_report.tcl` | the top's clock arrivals by branch and kind of sink, port registers against the mean, worst clock-pin slews, hold buffers, and at TT the clock network's power |
-| `env DATABASE=build/eid_top/4_cts.odb OUTPUT=... openroad -gui -exit flow/clock_image.tcl` | the top's clock tree with the trunk, tiles' pins, north, south and centre trees and gated subtrees in colours of their own (with `QT_QPA_PLATFORM=offscreen`) |
+| `env LEVEL=eid_top DATABASE=... SPEF=... openroad -exit flow/derate_report.tcl` | where the worst setup and hold paths' clock paths part, and what the derate costs there (`SPEF=placement` after the clock stage; `TO` or `FROM` as `master:pin`) |
 | `python3 flow/leakage_split.py .../power/instances.tsv` | leakage at TT by group from a sign-off power run |
 | `env DATABASE=build/eid_top/3_place.odb OUTPUT=... openroad -gui -exit flow/unit_image.tcl` | the top's placement with the planned units' registers highlighted (with `QT_QPA_PLATFORM=offscreen`) |
