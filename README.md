@@ -206,8 +206,8 @@ Tools: the `signoff` command (the project's sign-off), Yosys with
 `read_slang`, OpenROAD, OpenSTA, Verilator, Icarus Verilog, Python 3 and GNU
 make, with the ASAP7 platform under `$FLOW_HOME`. Results go to `build/`.
 The test command, which CI runs, is `make ci`. On a clean clone of commit
-`843d11d` with an empty home folder it closed with `ci: 13 passed, 0 failed`
-in about 34 minutes.
+`a59f35f` with an empty home folder it closed with `ci: 13 passed, 0 failed`
+in about 28 minutes; the commits after it change documents and records only.
 
 | command | what it does |
 |---|---|
