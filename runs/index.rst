@@ -450,3 +450,13 @@ view and are estimates.
      - --
      - 9,172.6
      - ``r42_planned_clock_tree.rst``
+   * - R43
+     - both
+     - ``make signoff SIGNOFF_FLAGS=--record`` from a clean clone of ``a59f35f`` (main's flow, byte for byte release 1.0's) on a new machine: the tile byte for byte R41's and ``SIGNOFF PASS`` (27 passed); the top's every stage through final with R39 to R41's figures, the clock round within both limits; the top's sign-off stopped before its verdict
+     - +7.3 at final
+     - 0
+     - +7.1
+     - 0
+     - clean (detailed route)
+     - 9,386.1
+     - ``r43_clean_make_signoff.rst``

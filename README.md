@@ -123,6 +123,15 @@ on wire estimates up to global route, and a clean `make signoff` of
 recovery with register clock pins over 60 ps of slew at TT, so it has no
 sign-off. Review rows C1 to C4 hold what it was to mend; they are open.
 
+R43 is `make signoff SIGNOFF_FLAGS=--record` from a clean clone of
+`a59f35f`, whose flow is byte for byte release 1.0's, on a new machine
+(runs/r43_clean_make_signoff.rst). The tile came out byte for byte as
+R41's and gave `SIGNOFF PASS eid_tile: 27 passed`; every stage of the top
+through final gave R39 to R41's figures, and its clock round found every
+port register within the limit (+45.9 ps) and no register clock pin over
+60 ps at TT. The top's sign-off in R43 was stopped before its verdict, so
+main's `make signoff` has not yet been seen to pass at the top.
+
 ## Status
 
 Closed:
@@ -161,6 +170,9 @@ Closed:
   Liberty and SDC once into OpenSTA.
 
 Open:
+- A clean `make signoff` of main with its verdict at both levels and the
+  own checks: R43 reached the top's sign-off and was stopped before it
+  ended (above).
 - The ECO round and the reports of the detailed route and final stages
   still read the constraints before the parasitics, so their port paths
   are judged from a reference pin picked without wires (review row R22).
