@@ -62,12 +62,56 @@ route 2,441, detailed route 3,814, ECO round 4,318, timing round 137,
 leakage recovery about 4,820, clock round 328, final 250. The top's flow
 ran from about 14:58 to 20:04 UTC.
 
-Not finished
-------------
+The top's sign-off
+------------------
 
-The top's sign-off started at 20:04 UTC beside the own checks. Its first
-checks passed (among them ``gatesim`` 22 of 22 and ``coverage`` 3 of 3);
-the run was stopped before its verdict, so R43 gives no ``SIGNOFF PASS``
-or ``FAIL`` at ``eid_top``, no own-check result and no ``make`` status.
-The figures the tile's sign-off wrote to ``runs/signoff.csv`` equal the
-committed ones.
+The first ``make signoff`` started the top's sign-off at 20:04 UTC beside
+the own checks; its first checks passed (among them ``gatesim`` 22 of 22
+and ``coverage`` 3 of 3), and it was stopped at about 20:14 UTC, before
+its verdict. At 20:56 UTC the same checkout, moved by a fast-forward to
+``54aa372`` (the commits after ``a59f35f`` change documents and records
+only), ran ``make signoff SIGNOFF_FLAGS=--record`` again with the same
+``build/``. Every stage of both levels was up to date by its inputs'
+content, so nothing was built again; both sign-offs and the five own
+checks ran from their start::
+
+  SIGNOFF PASS eid_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS eid_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+  signoff-eid_tile: exit 0
+  signoff-eid_top: exit 0
+  check-scan: exit 0
+  check-reset: exit 0
+  check-vt: exit 0
+  check-flat: exit 0
+  check-floorplan: exit 0
+
+``make signoff`` exited 0 at 22:10 UTC. The top's sign-off took 4,471 s
+beside the tile's sign-off and the own checks. The figures that both
+sign-offs wrote to ``runs/signoff.csv`` equal the committed ones
+(``git diff`` empty), among them at the top: setup +7.3 ps at SS, hold
++7.1 ps at FF, 38,436 timed endpoints, 9,386.1 um2 of standard cells and
+126.19 mW (estimates, SRAM view typical only). Own checks on the final
+databases and netlists:
+
+* scan shift: 128 bits through each of the tile's 7 chains and the top's
+  17 (the first 7 through the eight tiles, 5,520 to 5,528 flops each), 0
+  wrong;
+* Vt shares: tile SLVT 0.6%, RVT 95.0%; top's own cells SLVT 7.0%, RVT
+  83.6%; block SLVT 2.4%, RVT 91.9%;
+* flat timing, the top with eight tiles (252,689 cells): setup +7.3 ps at
+  SS, hold +6.2 ps at FF, both modes; the tile alone +20.1 and +11.8 ps;
+* four-state reset simulation from all-X and random starts: tile 12 of 12,
+  top 27 of 27 passed; the floorplan rules on both levels' placements: pass.
+
+The top's outputs (first 16 hex digits of the SHA-256), for comparison
+with later runs; R40's and R41's top databases were not hashed into a
+record, so only their figures are compared here::
+
+  5_route.odb      ac43a5a420e78f38    5_5_clocks.odb   73b24a4642ea56a8
+  5_2_eco.odb      8296d2d6250e68f9    6_final.odb      8d446181224fe8e0
+  5_4_timing.odb   fe079c676796fb2f    6_final.v        c000a9be8f2800d4
+  5_3_leakage.odb  59176b1f402e5dc7    6_final.def      5bd1d639527f09e7
+
+R43 is therefore a clean ``make signoff`` of main's flow that signs off
+both levels with the own checks passing, in two invocations of ``make``
+on one build folder: the second rebuilt nothing and ran every check.

@@ -37,8 +37,12 @@ inputs equal `4f1f5bc`'s, and the rest ran at `4f1f5bc`
 SIGNOFF_FLAGS=--record` from a clean clone of the release commit
 `ece76f4`, rebuilt every stage byte for byte as R40 did, gave the same
 two verdicts and own checks, and wrote the same `runs/signoff.csv`, so
-the table holds for it too. Figures that rest on the SRAM's
-typical-only model are estimates. Only a `SIGNOFF PASS` of the `signoff`
+the table holds for it too. R43, a clean `make signoff` of main
+(`a59f35f`, whose flow is release 1.0's byte for byte, with the
+sign-offs run at `54aa372`), gave both verdicts again with the five own
+checks passing and `make` exiting 0, and left `runs/signoff.csv`
+unchanged, so the table holds for main as well. Figures that rest on the
+SRAM's typical-only model are estimates. Only a `SIGNOFF PASS` of the `signoff`
 command at both levels signs the design off.
 
 | target | limit | measured in R40 |
@@ -126,11 +130,16 @@ sign-off. Review rows C1 to C4 hold what it was to mend; they are open.
 R43 is `make signoff SIGNOFF_FLAGS=--record` from a clean clone of
 `a59f35f`, whose flow is byte for byte release 1.0's, on a new machine
 (runs/r43_clean_make_signoff.rst). The tile came out byte for byte as
-R41's and gave `SIGNOFF PASS eid_tile: 27 passed`; every stage of the top
-through final gave R39 to R41's figures, and its clock round found every
-port register within the limit (+45.9 ps) and no register clock pin over
-60 ps at TT. The top's sign-off in R43 was stopped before its verdict, so
-main's `make signoff` has not yet been seen to pass at the top.
+R41's; every stage of the top through final gave R39 to R41's figures,
+and its clock round found every port register within the limit
+(+45.9 ps) and no register clock pin over 60 ps at TT. The first `make`
+was stopped during the top's sign-off; a second `make signoff
+SIGNOFF_FLAGS=--record` on the same build folder, with the checkout at
+`54aa372` (documents and records only since `a59f35f`), found every
+stage up to date by content and ran both sign-offs and the own checks
+from their start: `SIGNOFF PASS eid_tile: 27 passed`, `SIGNOFF PASS
+eid_top: 29 passed`, the five own checks pass and `make signoff` exits 0.
+The figures it wrote to `runs/signoff.csv` equal the committed ones.
 
 ## Status
 
@@ -168,11 +177,10 @@ Closed:
   on a bad input.
 - `make handoff` builds the views for chip integration and reads every
   Liberty and SDC once into OpenSTA.
+- A clean `make signoff` of main (R43): `SIGNOFF PASS` at both levels,
+  the five own checks passing and `make` exit 0, with R40's figures.
 
 Open:
-- A clean `make signoff` of main with its verdict at both levels and the
-  own checks: R43 reached the top's sign-off and was stopped before it
-  ended (above).
 - The ECO round and the reports of the detailed route and final stages
   still read the constraints before the parasitics, so their port paths
   are judged from a reference pin picked without wires (review row R22).
