@@ -452,7 +452,7 @@ view and are estimates.
      - ``r42_planned_clock_tree.rst``
    * - R43
      - both
-     - ``make signoff SIGNOFF_FLAGS=--record`` from a clean clone of ``a59f35f`` (main's flow, byte for byte release 1.0's) on a new machine: the tile byte for byte R41's; the top's every stage through final with R39 to R41's figures, the clock round within both limits; after a stop in the top's sign-off, a second ``make signoff`` on the same build (nothing rebuilt, main at ``54aa372``): ``SIGNOFF PASS`` at both levels (tile 27, top 29 passed), the five own checks pass, ``make`` exit 0, ``runs/signoff.csv`` unchanged
+     - ``make signoff SIGNOFF_FLAGS=--record`` from a clean clone of ``a59f35f`` (main's flow, byte for byte release 1.0's) on a new machine: the tile byte for byte R41's; the top's every stage through final with R39 to R41's figures, the clock round within both limits; after a stop in the top's sign-off, a second ``make signoff`` on the same build (nothing rebuilt, main at ``54aa372``): ``SIGNOFF PASS`` at both levels (tile 27, top 29 passed), the five own checks pass, ``make`` exit 0, ``runs/signoff.csv`` unchanged; ``make handoff`` on that build (36 of 36 read checks)
      - +7.3 at sign-off
      - 0
      - +7.1

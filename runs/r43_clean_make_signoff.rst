@@ -112,6 +112,16 @@ record, so only their figures are compared here::
   5_4_timing.odb   fe079c676796fb2f    6_final.v        c000a9be8f2800d4
   5_3_leakage.odb  59176b1f402e5dc7    6_final.def      5bd1d639527f09e7
 
+Hand-off
+--------
+
+``make handoff`` on the same build, with the checkout at ``8ac584d``
+(documents and records only since ``a59f35f``), rebuilt nothing, wrote
+the views for chip integration and read each Liberty view and SDC into
+OpenSTA: ``36 passed, 0 failed``, exit 0. Its manifest names commit
+``8ac584dbb97418cbe7c51d1ffc3dd357b8e85599``; the top's netlist in it
+has the SHA-256 of the final netlist above (``c000a9be8f2800d4``).
+
 R43 is therefore a clean ``make signoff`` of main's flow that signs off
 both levels with the own checks passing, in two invocations of ``make``
 on one build folder: the second rebuilt nothing and ran every check.

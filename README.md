@@ -140,6 +140,8 @@ stage up to date by content and ran both sign-offs and the own checks
 from their start: `SIGNOFF PASS eid_tile: 27 passed`, `SIGNOFF PASS
 eid_top: 29 passed`, the five own checks pass and `make signoff` exits 0.
 The figures it wrote to `runs/signoff.csv` equal the committed ones.
+`make handoff` on R43's build then read every Liberty view and SDC into
+OpenSTA (36 of 36) with nothing rebuilt.
 
 ## Status
 
@@ -226,8 +228,8 @@ Tools: the `signoff` command (the project's sign-off), Yosys with
 `read_slang`, OpenROAD, OpenSTA, Verilator, Icarus Verilog, Python 3 and GNU
 make, with the ASAP7 platform under `$FLOW_HOME`. Results go to `build/`.
 The test command, which CI runs, is `make ci`. On a clean clone of commit
-`a59f35f` with an empty home folder it closed with `ci: 13 passed, 0 failed`
-in about 28 minutes; the commits after it change documents and records only.
+`8ac584d` with an empty home folder it closed with `ci: 13 passed, 0 failed`
+in about 19 minutes; the commits after it change documents and records only.
 
 | command | what it does |
 |---|---|
